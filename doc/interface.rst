@@ -467,8 +467,9 @@ reset           minimum      while it is low
 ==============  ===========  ==================================================
 
 After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY gives at least 8 edges
-on each lane clock of that front with ``valid`` low before the next burst.
-After any reset the host issues a REF before engine traffic.
+on each lane clock of that front with ``valid`` low, and these come before the
+REF that follows the reset. After any reset the host issues a REF before
+engine traffic.
 
 What a reset of one domain alone does:
 

@@ -1,0 +1,246 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it and who worked from the customer's requirements and the plan
+alone. They ran concrete cases through it step by step and recomputed its
+budgets. Every finding below comes with the case that fails, and every fix is
+now part of the specification. A second round, after those fixes, found six
+more cases.
+
+Bench tests are named ``test=NAME``. Checks that need a layout name the stage
+that runs them. None of these tests or runs has been run yet.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Descriptors were pushed for WR and RD only, but a status poll (an MPR
+       read) also brings a DRAM burst. After one poll, every later DRAM
+       burst is paired with the read before its own and passes the ECC check.
+       A reset of one side alone leaves descriptors without bursts, or bursts
+       without descriptors, until a full reset.
+     - serious
+     - A descriptor for every WR, RD and MPR read, in one in-order queue per
+       direction. After any reset, overrun or misaligned marker the router
+       drops and counts bursts and descriptors until a REF passes with both
+       fronts idle.
+     - ``test=status_poll``, ``test=resets_alone``
+   * - R2
+     - After ``core_rst_n``, or a lane reset released through nine separate
+       synchronizers, in back-to-back traffic, lane 5 restarts at word 0 of
+       burst B and lane 3 one lane cycle later at word 1. Lane 3's next
+       ``first`` then belongs to burst C, which is inside the skew window, and
+       the aligner joins C on lane 3 to B on the other lanes for good. Port
+       skew plus synchronizer spread also needs about 2.8 words of deskew,
+       not two.
+     - serious
+     - After any reset or overrun a lane discards words until it is idle and
+       starts at the next ``first`` (idle as in S1). Markers pair in order in
+       four-word queues, and an unpaired marker forces resynchronization and
+       is counted.
+     - ``test=traffic`` (skew 0, 1 and 2), ``test=resets_alone``
+   * - R3
+     - The lane clocks stop between bursts. With the DRAM side idle and its
+       write pointers at 2, ``core_rst_n`` clears the core read pointers, no
+       lane edge comes to clear the write side, and after the release the
+       core reads a stale burst with its markers.
+     - serious
+     - The core side owns every lane buffer flush, loading its read pointer
+       from the synchronized write pointer when it leaves reset and when a
+       lane's in-reset indication falls. A lane write pointer is reset only
+       by its own reset. The specification states the strobe edges the PHY
+       gives during and after a lane reset.
+     - ``test=resets_alone`` (core reset with stopped lane clocks, then a
+       burst), ``test=resets_minimum``
+   * - R4
+     - With RL set too short, read A misses its slot. Its data then arrives
+       and read B's slot launches it with ``res_valid``, and from then on
+       every result read returns the previous read's data with correct ECC.
+       Lowering RL with a read in flight does the same.
+     - serious
+     - Every result read is tagged, the launch stage sends only the entry
+       whose tag is due and drops late entries, RL and map changes apply
+       only while no read is scheduled, and an RL below 24 is rejected and
+       flagged.
+     - ``test=read_latency`` (RL below the minimum), ``test=config_timing``
+       (RL change with reads in flight)
+   * - R5
+     - A double-bit error in a configuration packet was counted but the
+       packet was still applied, so a corrupted window map could make
+       ordinary host reads return result data. A double error in an
+       instruction load could corrupt a count and leave the sequencer
+       waiting for bursts that never come.
+     - serious
+     - An uncorrectable beat poisons its burst. Poisoned bursts are never
+       written to the configuration registers or the instruction buffer and
+       set a sticky flag, a half with a poisoned or dropped write is not
+       started, and poisoned MAC or operand data marks its result vector bad.
+     - ``test=ecc`` (single and double errors in every window and in the
+       DRAM stream)
+   * - R6
+     - Sign-off needs a bound on every crossing. With clock groups the
+       pointer bounds vanish. Without groups the other crossings are timed as
+       synchronous, so a lane entry launched at 3.75 ns and captured by the
+       core at 4.0 ns leaves 220 ps for 2,448 entry bits.
+     - serious
+     - No groups between functional clocks, and a maximum delay with no hold
+       check for each crossing class (pointers 0.6 ns, FIFO entries 1.0 ns,
+       in-reset indications, mirror handshakes, reset inputs).
+     - ``signoff run --early`` and the full sign-off run's constraint and
+       exception checks, in both modes
+   * - R7
+     - ``res_data`` carried four beats under one valid bit and RL was counted
+       in ``phy_clk`` cycles. A result read in slot 1 must start at beat 2,
+       and an odd RL in CK could not be set.
+     - serious
+     - RL in CK, ``res_valid[1:0]`` with one bit per CK, and a two-beat shift
+       in the launch stage.
+     - ``test=read_latency`` (both slots, even and odd RL),
+       ``test=status_poll``
+   * - R8
+     - An instruction burst takes eight core cycles to write into a 64-bit
+       SRAM port, while bursts arrive every 2.5 ns and the lane buffers hold
+       5 ns. Operand loads during a MACO meet the same bank every cycle.
+     - serious
+     - The router never stalls a front and drops, with a count, what its
+       target cannot take. Instruction-window writes must be at least 10 ns
+       apart. A host operand write wins over a MACO read, and the MACO waits.
+     - ``test=spacing`` (instruction writes at the minimum spacing and
+       closer, operand writes during a MACO)
+   * - R9
+     - The MAC has four stages but the latency table booked 3 ns for it,
+       which gives 16.25 ns at 24 lanes against 16 ns.
+     - serious at 24 lanes
+     - The router's output register doubles as the MAC operand register.
+       With the synchronizer bound and the store register of S3 the table
+       now gives 13.75 ns at 32 lanes and 14.75 ns at 24.
+     - the specification's derivation (d), and the latency script in
+       simulation over lane-to-core phases
+   * - R10
+     - Counted cycle by cycle, with the descriptor FIFO read, the router,
+       the channel registers and about 0.8 ns of flight on each crossing, a
+       result read took 16.25 ns against 15 ns at RL 24.
+     - serious
+     - Result reads get their own FIFO from the decoder, whose core side
+       addresses the result macros. Encoding runs straight off the macro
+       outputs, a read wins over a store, and the specification derives the
+       path cycle by cycle with a ``phy_clk`` cycle to spare (completed by
+       S6).
+     - ``test=read_latency`` (RL 24 over all phases),
+       ``test=store_contention``, derivation (c)
+   * - R11
+     - A result macro has 521 signal pins on its west edge. A 12 um channel
+       (562 um2) would need 377 um2 of address, data and output registers
+       and about 190 um2 of hold delay cells, over 100% before pin escape.
+     - serious
+     - Channels of about 30 um for the result pairs, write data staging in
+       the core band, and the result row running west to about x 90.
+     - first placement and global route, with the congestion map
+   * - R12
+     - A MACO of 512 bursts needs 32 KB of operands, but the operand buffer
+       holds 128 bursts.
+     - minor
+     - Operand rows wrap modulo 256 and weight rows modulo 1024, the
+       measured instruction makes four passes, the counters are kept per
+       instruction, and the DRAM stream is spaced at 3 ns at 24 lanes.
+     - ``test=workload``
+   * - R13
+     - A configuration write that moves a window reaches the ``phy_clk``
+       copy about 26 ns after its WR, so commands issued sooner are decoded
+       against the old map.
+     - minor
+     - The interface states when a command first sees a new map and RL
+       (40 ns after the packet's last lane word), and the specification
+       derives it.
+     - ``test=config_timing`` (a command at exactly that distance and one
+       just before)
+   * - R14
+     - The worst-case read of an elastic buffer entry came 4.6 ns after its
+       write, leaving 0.4 ns before the rewrite, not the 1.0 ns assumed.
+     - minor
+     - Any added stage is forbidden and the pointer paths are kept well
+       under 0.6 ns. With the synchronizer bound of derivation (a) the
+       spare is 1.35 ns.
+     - the Gray-bus script on the routed design
+   * - R15
+     - The plan counted 21 functional reset domains instead of 20, and the
+       kit has no simulation model of fakeram7_64x256.
+     - minor
+     - Text corrected, and the testbench carries a model for the
+       ``sram_64x256`` wrapper.
+     - ``test=resets_minimum`` (all 20 domains), every bench run that reads
+       results
+
+The review also checked, and found sound, the macro area (21,674 um2), the
+pin counts, the outline arithmetic, the order of descriptor before burst, the
+weight read path and the core tree target.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Resynchronization waited for lane cycles with ``valid`` low, which a
+       stopped strobe never gives, so every burst after the REF was
+       discarded.
+     - serious
+     - Idle is measured in core cycles. A lane is idle when no valid word
+       has been read for 8 core cycles.
+     - ``test=stopped_lanes``
+   * - S2
+     - The first burst after a lane reset was spent releasing the lane's
+       reset synchronizer, so its first words were lost.
+     - serious
+     - After the lane reset rises, the PHY gives at least 8 strobe edges
+       with ``valid`` low before the next burst.
+     - ``test=stopped_lanes`` (a burst as the first strobe activity after
+       the REF that follows the reset)
+   * - S3
+     - A store held back by a result read let the next DRAM burst reach the
+       accumulators before their contents had been stored, so the stored
+       vector was wrong.
+     - serious
+     - A 1024-bit store register between the accumulators and the result
+       macros, at one more cycle of latency.
+     - ``test=store_contention``
+   * - S4
+     - Lane input hold was checked from the mean clock arrival, which hides
+       the lane tree insertion.
+     - serious
+     - A project hold check of every lane input from the strobe at the pin,
+       with 0 ns minimum input delay, at both corners.
+     - the lane hold check on the placed and routed design
+   * - S5
+     - An MPR write (data on the address pins, no burst) left a write
+       descriptor without a burst and shifted every later write.
+     - serious
+     - No write descriptor while MPR is enabled. At every REF with both
+       fronts idle, a queue that is not empty is cleared and counted.
+     - ``test=mpr_write``
+   * - S6
+     - The result timing left out the PHY, so data missed the CAS slot at
+       CL 24.
+     - serious
+     - RL is defined at the DDR4 pins, counting the PHY's four CK of command
+       latency and two CK of result latency. The decode takes one cycle, the
+       result-read FIFO entry drives the macro address pins directly, and the
+       return pointer advances with the macro read.
+     - ``test=read_latency``, derivation (c)

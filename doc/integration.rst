@@ -1,0 +1,219 @@
+Icefall-NDP integration notes
+=============================
+
+Icefall-NDP is a flat block that sits between the host-side PHY on its north
+edge and the DRAM-side PHY on its south edge of a DDR4 buffered DIMM data
+buffer. The core clock, the core reset and the scan pins come in on the west
+edge. These notes give what chip integration and the owners of the two PHYs
+must provide and what they get. The full port and register contract is the
+interface document, and the reasons behind the numbers are in the
+specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - source
+     - edge
+     - notes
+   * - ``core_clk``
+     - 1.0 GHz
+     - module PLL
+     - west
+     - asynchronous to every other clock, 25% above the lane word rate so
+       the elastic buffers drain between bursts
+   * - ``phy_clk``
+     - 800 MHz
+     - host PHY, host CK/2
+     - north
+     - command capture and result launch
+   * - ``host_lane0_clk`` .. ``host_lane8_clk``
+     - 800 MHz while a burst is transferred
+     - host PHY, divided strobes
+     - north
+     - may stop between bursts, must run during and after a lane reset
+       (see Resets)
+   * - ``dram_lane0_clk`` .. ``dram_lane8_clk``
+     - 800 MHz while a burst is transferred
+     - DRAM PHY, divided strobes
+     - south
+     - as the host lanes
+   * - ``scan_clk``
+     - 100 MHz
+     - test pin
+     - west
+     - shift only
+
+The lane clocks are mesochronous to ``phy_clk`` at an unknown phase, and the
+block times them as asynchronous. It needs no phase relation between any two
+clocks.
+
+In operation ``test_mode`` and ``scan_en`` are held at 0. For scan shift both
+are 1 and only ``scan_clk`` runs. There are 16 scan chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``. Scan capture is not supported.
+
+Port timing
+-----------
+
+Every port is timed as follows in the block's sign-off, at the slow and fast
+corners. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R, and each
+output to drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - outside the block
+   * - ``cmd_*``
+     - ``phy_clk`` at the block pin
+     - arrives at most 0.81 ns after the edge and changes no earlier than
+       the edge
+   * - ``res_data``, ``res_valid``
+     - ``phy_clk`` at the block pin
+     - the PHY needs the output 0.81 ns before the next edge, and it changes
+       no earlier than the edge
+   * - ``host_laneN_data``, ``_valid``, ``_first``
+     - that lane's clock
+     - arrives at most 0.5 ns after the edge and changes no earlier than
+       the strobe edge at the pin
+   * - ``dram_laneN_data``, ``_valid``, ``_first``
+     - that lane's clock
+     - arrives at most 0.6 ns after the edge and changes no earlier than
+       the strobe edge at the pin
+
+The ``phy_clk`` tree inside the block has at most 150 ps of insertion, and
+the lane trees and the core tree at most 350 ps.
+
+Resets
+------
+
+All four resets are active low and may be asserted at any time, alone or
+together. Each must stay low for at least 64 ns, with its clock running.
+
+==============  =======  ========  ===============================================
+reset           edge     minimum   while it is low
+==============  =======  ========  ===============================================
+``core_rst_n``  west     64 ns     ``core_clk`` running
+``phy_rst_n``   north    64 ns     ``phy_clk`` running
+``host_rst_n``  north    64 ns     at least 8 edges on every host lane clock
+``dram_rst_n``  south    64 ns     at least 8 edges on every DRAM lane clock
+==============  =======  ========  ===============================================
+
+After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY of that front must give
+at least 8 more edges on each of its lane clocks, with ``valid`` low, before
+the next burst. Two of these edges release the lane's reset synchronizer, and
+the rest let the core flush the lane buffer. The simplest way is for the PHY
+to run its strobes with ``valid`` low for 8 cycles right after the reset
+rises. The edges must come before the REF that the host issues after the
+reset, because the engine does not leave its resynchronization while a lane
+is still in reset.
+
+A reset discards the bursts and descriptors that are in flight and those that
+follow until the next REF. The interface document, section Resets, lists what
+each reset clears.
+
+What the host must do
+---------------------
+
+The host's command stream must follow these rules. When one is broken, the
+engine drops what it cannot use and counts it in its status words.
+
+* Issue a REF after any reset, before any engine traffic.
+* Run with fixed BL8. Burst chop, write CRC and data bus inversion are not
+  supported.
+* Keep instruction-window writes at least 10 ns apart, and configuration
+  writes at least 10 ns apart, measured at the lane ports.
+* Wait 40 ns after the last lane word of a configuration burst before relying
+  on a new window map or RL, and issue no result or status read between the
+  configuration WR and the command that relies on it.
+* Set RL from 24 to 63 CK. RL is counted at the DDR4 pins and includes the
+  PHY's four CK of command latency and two CK of result latency.
+* Issue at most one read every 4 CK, and at 24 MAC lanes space the stream
+  reads at least 3 ns (5 CK) apart.
+
+The configuration window starts at bank 15, row 0x3FFFF. The window and
+register details are in the interface document.
+
+Pins
+----
+
+=====  ==========================================================  ======
+edge   pins                                                        count
+=====  ==========================================================  ======
+north  host lanes 0 to 8 from about x 10 to 180 um, then           656
+       ``phy_clk``, ``cmd_*`` and ``res_*`` from about x 180 to
+       280 um, ``phy_rst_n``, ``host_rst_n``
+south  DRAM lanes 0 to 8, ``dram_rst_n``                           316
+west   ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,      37
+       ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, at
+       mid height
+=====  ==========================================================  ======
+
+The flow places the pins and writes the pin order table as
+``pin_order.csv`` under ``build/icefall_ndp/``, with the edge, layer and
+position of every pin. The table is the reference for the PHY owners, and it
+changes only with a new pin placement. The rule behind it is that the lane
+groups follow each other in lane order along their edge, and within each lane
+group the clock pin is in the middle of that lane's data bits. The
+``cmd_`` and ``res_`` pins lie between the host lanes and the east end of the
+north edge, close to the registers that capture and launch them.
+
+Power
+-----
+
+The block's power mesh is on M8 and M9, and its signals use M1 to M7 only.
+The block is signed off at a static IR drop of at most 2% of the supply per
+rail, measured from its own power pins, with 4 mW for every active SRAM. That
+SRAM figure rests on the typical-only SRAM model and is an estimate.
+
+The 2% is the block's share of the whole drop. The drop in the chip grid up
+to the block's power pins adds to it, so the chip level must budget for both.
+For example, if the chip allows 5% per rail from the package to every cell,
+its own grid may drop at most 3% up to this block.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views under ``build/icefall_ndp/``. None of
+them has been built yet, because the first synthesis has not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - status
+   * - GDS
+     - the routed block with the SRAM macros merged
+     - not built
+   * - LEF
+     - abstract with pins, blockages on M1 to M7 and the power mesh
+     - not built
+   * - Liberty
+     - timing model of the ports at the slow and fast corners
+     - not built
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+     - not built
+   * - SPEF
+     - parasitics extracted from the routed block
+     - not built
+   * - SDC
+     - constraints for ``func`` and for ``shift``
+     - not written
+   * - pin order
+     - ``pin_order.csv``, see Pins
+     - not built
+   * - Gray-bus and latency figures
+     - pointer datapath and skew from the routed design, burst-to-result
+       latency from simulation
+     - not run
+
+The Liberty model carries the port timing only. The crossings inside the
+block are closed in the block's own sign-off and need nothing from the chip
+constraints.

@@ -1,0 +1,1098 @@
+Icefall-NDP specification
+=========================
+
+Icefall-NDP sits on the data buffer of a DDR4 buffered DIMM and computes on
+the data that passes through it. The host runs an ordinary DDR4 command
+stream on a reserved schedule. Writes into a few reserved rows (the windows)
+load instructions, operands and configuration, and reads from a stream window
+feed weights and data into 32 INT8 multiply-accumulate lanes. The host
+collects the INT32 results by reading the result window at its normal read
+latency, and reads completion and error counts through an MPR read.
+
+The block is one flat level, ``icefall_ndp``, in ASAP7. Everything behind the
+two receive fronts runs on a 1.0 GHz core clock. Every port, register and
+visible outcome is specified in the interface document, and this document
+describes the structure behind it and derives the sizes and margins. Where
+the two seem to differ, the interface document is the contract.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   host lanes 0..8 --> host front --+
+                                    +--> burst router --+--> configuration registers --> config copy --> decoder
+   DRAM lanes 0..8 --> DRAM front --+         ^         +--> instruction buffer --> sequencer
+                                              |         +--> operand buffer --+
+   cmd_ --> command decoder --> descriptor FIFO         +--> stream ----------+--> MAC array --> store register
+               |                                        +--> weight buffer ---+                        |
+               |                                                                                       v
+               +--> result-read FIFO ---------------------------------------------------------> result buffer
+                                                                                                       |
+   res_ <-- launch stage <-- return FIFO <-- encoders <------------------------------------------------+
+
+Host write data enters the host front. Each of its nine byte lanes has its own
+strobe clock, so each lane word is first written into a small elastic buffer
+on its lane clock and read out on ``core_clk``. The aligner lines the nine
+lanes up, and four SEC-DED decoders correct each 72-bit beat. The burst router
+pairs every host burst with the next write descriptor from the command
+decoder and hands it to the configuration parser, the instruction buffer or
+the operand buffer, or drops it when it belongs to ordinary traffic.
+
+DRAM read data takes the same path through the DRAM front. The router pairs
+each DRAM burst with the next read descriptor. Bursts of the stream window go
+to the weight buffer (LDW) or straight into the MAC array (MACD). Bursts that
+answer result reads, status reads and ordinary reads are dropped.
+
+The command decoder runs on ``phy_clk``. It captures two command slots a
+cycle, tracks the open row of every bank and the MPR state, matches each WR
+and RD against the window map, and pushes one descriptor for every RD, every
+REF and every WR outside MPR mode into the descriptor FIFO. A result read is also pushed into the
+result-read FIFO, whose core side addresses the result macros directly. The
+encoded data comes back through the return FIFO to the launch stage next to
+the ``res_`` pins. Status reads never leave the ``phy_clk`` domain because
+they are answered from a copy of the status words.
+
+The sequencer runs the program from the instruction buffer. MAC instructions
+take data from the DRAM stream (MACD) or from the operand buffer (MACO) and
+weights from the weight buffer, and STORE moves the 32 accumulators through a
+1024-bit store register into one row of the result buffer.
+
+Clocks and modes
+----------------
+
+There are 20 functional clocks and one scan clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source, edge
+     - what it clocks
+     - tree targets
+   * - ``core_clk``
+     - 1.000 ns
+     - module PLL, west
+     - everything behind the lane buffers, all 16 SRAMs
+     - insertion at most 350 ps, skew 80 ps, whole die
+   * - ``phy_clk``
+     - 1.250 ns
+     - host PHY (CK/2), north
+     - command capture and decode, read schedule, launch stage, status copy
+     - insertion at most 150 ps, skew 80 ps, local to the host band
+   * - ``host_lane0_clk`` .. ``host_lane8_clk``
+     - 1.250 ns
+     - host PHY, north
+     - write side of one host lane buffer each
+     - insertion at most 350 ps, skew 80 ps, local to the lane
+   * - ``dram_lane0_clk`` .. ``dram_lane8_clk``
+     - 1.250 ns
+     - DRAM PHY, south
+     - write side of one DRAM lane buffer each
+     - as the host lanes
+   * - ``scan_clk``
+     - 10.0 ns
+     - test pin, west
+     - every register, in ``shift`` only
+     -
+
+All clocks are asynchronous to each other for timing. The lane clocks are
+divided strobes. They are mesochronous to ``phy_clk`` at an unknown phase, but
+nothing in the design relies on that, and they stop between bursts. The
+SRAM clock pins are on the core register tree.
+
+Every functional clock passes through a ``clock_mux`` wrapper that selects
+``scan_clk`` when ``test_mode`` is high. The instances are
+``u_core_clock_mux``, ``u_phy_clock_mux``, ``u_host_lane_clock_mux[0..8]`` and
+``u_dram_lane_clock_mux[0..8]``, and the tree of each clock starts at its
+mux output.
+
+Clock gates are used only through the ``clock_gate`` wrapper, an integrated
+clock gate whose test enable is tied to ``scan_en``. A gated register
+therefore clocks on every ``scan_clk`` edge in shift. The gates sit on wide
+core registers that load rarely: the configuration packet buffer, the
+instruction burst buffer, the accumulators and the store register.
+
+There are two modes, and both are signed off.
+
+=========  =============  ===========  ======================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  ======================================
+``func``   0              0            the 20 functional clocks
+``shift``  1              1            ``scan_clk`` only, through every mux
+=========  =============  ===========  ======================================
+
+Scan capture is not a supported mode. The RTL has 16 scan inputs and outputs
+with the outputs tied low, and the flow stitches 16 chains in layout. In
+``test_mode`` every ``reset_sync`` holds its output released, so the reset
+logic does not disturb the shift.
+
+Resets
+------
+
+There are four reset inputs, each active low and asserted asynchronously.
+``core_rst_n`` covers the core domain, ``phy_rst_n`` the ``phy_clk`` domain,
+``host_rst_n`` the nine host lane domains and ``dram_rst_n`` the nine DRAM
+lane domains. Each of the 20 functional domains has its own ``reset_sync``,
+which asserts at once and releases after two edges of its clock. Every
+register behind it is reset synchronously from its output, because the ASAP7
+scan flops have no asynchronous reset. Synchronizer flops have no reset, so
+that a side leaving reset sees its partner's true pointer at once. FIFO
+entries and wide data pipelines have no reset either, and the valid bits that
+guard them do.
+
+Crossings
+~~~~~~~~~
+
+Every FIFO carries an in-reset indication of each side, synchronized to the
+other. A side whose partner is in reset holds its port not ready. The write
+pointer of a FIFO is cleared only by the write side's own reset. The read
+side flushes, by loading its read pointer from the synchronized write
+pointer, while it is itself in reset, in the cycle it leaves reset, and while
+the write side's in-reset indication is high.
+
+The lane buffers follow the same rule with one difference. Their writer never
+waits and a stopped strobe gives no edges, so no flush may wait for a lane
+clock. The core side owns every lane buffer flush. It loads its read pointer
+from the synchronized write pointer when it leaves reset and when the lane's
+in-reset indication falls.
+
+The two mirror handshakes (configuration copy and status copy) are reset on
+each side by that side's own reset and recover within one round trip after
+the later release, about 8 ns (see "When a configuration change takes
+effect").
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The visible outcome of each reset is given in the interface document,
+section Resets. Inside the block it works as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what is cleared
+     - what the other domains do
+     - lost
+   * - ``core_rst_n``
+     - sequencer, registers, counters, accumulators, router queues, aligner
+       queues and every valid bit of the core pipelines. The SRAMs keep their
+       contents.
+     - The phy side of the descriptor and result-read FIFOs sees the core in
+       reset and holds not ready, so new descriptors and result reads are
+       dropped. The launch stage flushes the return FIFO. The lane writers
+       carry on, and the core flushes their buffers on release.
+     - every lane word and descriptor that arrives during the reset, every
+       burst in the core pipelines, and every result read due before the
+       return path runs again (these are late)
+   * - ``phy_rst_n``
+     - open-row table, MR3 state, read schedule, launch stage, the applied
+       window map and RL (back to their reset values until the next copy),
+       ``late_results`` and ``result_late``
+     - The router sees the decoder in reset and starts resynchronizing. The
+       core side of the return FIFO holds not ready.
+     - every scheduled result and status read. Commands are ignored while the
+       reset is low, so the bursts of those commands arrive without
+       descriptors and are dropped.
+   * - ``host_rst_n``, ``dram_rst_n``
+     - write pointers and entries of that front's nine lane buffers
+     - The core flushes each lane buffer when its in-reset indication falls
+       and resynchronizes the front. The router drops that front's bursts and
+       all descriptors until the next REF with both fronts idle.
+     - every burst of that front in flight, and the descriptors until the
+       next REF
+
+In every case, no burst is paired with a command other than its own.
+Everything dropped is counted in the status words.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Every reset must stay low for at least 64 ns, and the lane resets also need
+strobe edges. The table lists what must finish while each reset is low. The
+times count from the reset input and use the synchronizer bound of
+derivation (a) and the crossing bounds of section "Crossing constraints".
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - must finish while the reset is low
+     - time
+   * - ``core_rst_n``
+     - every core register is reset at the first core edge after the reset
+       distribution (1.0 ns)
+     - 2.0 ns
+   * -
+     - the core's in-reset indication is visible in ``phy_clk``
+     - 4.15 ns
+   * -
+     - a mirror request already in flight completes its round trip
+     - 8.05 ns
+   * - ``phy_rst_n``
+     - every ``phy_clk`` register is reset at the first edge after the reset
+       distribution
+     - 2.25 ns
+   * -
+     - the decoder's in-reset indication is visible in the core, so the
+       router starts dropping
+     - 3.65 ns
+   * -
+     - a mirror request already in flight completes its round trip
+     - 8.05 ns
+   * - ``host_rst_n``, ``dram_rst_n``
+     - a strobe edge comes while the lane's ``reset_sync`` output is low and
+       clears the write pointer
+     - first edge
+   * -
+     - that pointer change is visible in the core
+     - 2.65 ns after the edge
+   * -
+     - the 8 strobe edges that the PHY must give
+     - 10 ns
+
+The longest need is about 10 ns. One figure is used for all four resets so
+that the host and the PHY have a single rule, and 64 ns is more than six
+times that need. Note that the
+lane resets rely on the strobe edges. Without an edge in reset, the lane's
+write pointer would be cleared by the first edge after the release, and that
+jump of several Gray bits could reach the core together with the falling
+in-reset indication, so the core could flush to a wrong pointer.
+
+After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY must give at least 8
+more strobe edges on each lane of that front, with ``valid`` low, before the
+next burst. Two of them release the lane's ``reset_sync``. The in-reset
+indication then reaches the core within 2.65 ns (about two more lane
+cycles), and the core flushes the buffer. The remaining edges write words
+with ``valid`` low, which the core reads and discards as idle. Without these
+edges the first burst after the reset would be spent releasing the
+synchronizer, and its first words would be lost.
+
+In practice the PHY gives these edges right after the reset, and they must
+come before the REF that the host issues after it. Until a lane has seen
+them its in-reset indication stays high, the router keeps dropping, and a REF
+in that time does not end the resynchronization.
+
+Pairing and resynchronization
+-----------------------------
+
+Bursts are paired with commands by order alone. Every WR outside MPR mode
+brings one host burst, and every RD (with or without MPR) brings one DRAM
+burst, so the decoder pushes a descriptor for exactly these commands. An MPR
+write has no burst and gets no descriptor. The router drains one descriptor a
+core cycle into an in-order write queue and an in-order read queue of 16
+entries each, and pairs each burst with the head of its queue.
+
+The descriptor is always in the router before its burst. A descriptor reaches
+the router at most 7.55 ns after its command was at the DDR4 pins (4 CK in the
+PHY, the capture edge, one decode cycle, 0.6 ns to the first synchronizer
+stage, 2.05 ns of synchronization and one core cycle to drain). The first word
+of a write burst is at the port no earlier than CWL (16 CK, 10 ns) after the
+WR, and it needs at least six more core cycles through the front. A read
+burst comes later still.
+
+Anything that breaks the order would shift every later pairing, so the design
+resynchronizes at the next REF. DDR4 allows a REF only with every bank
+precharged, so no command before it can bring a burst after it. The router
+acts on a REF only when both fronts are idle, by which time the last of those
+bursts has also left the fronts.
+
+The router enters resynchronization when the core leaves reset, when the
+decoder or a front is in reset, when a front starts resynchronizing, when a
+queue overflows and when a burst finds no descriptor. It then drops every
+burst and descriptor, and counts them, until a REF marker arrives with both
+fronts idle. At every REF with both fronts idle, a queue that is not empty is
+cleared and counted in ``ref_mismatches``, which catches any slip that no
+other check saw (an MPR write, for example, if a descriptor were ever pushed
+for one).
+
+A front resynchronizes after a core reset, while a lane is in reset, after an
+overrun and after an unpaired marker. It discards every word until all nine
+lanes have read no valid word for 8 core cycles together, which happens only
+in a gap between bursts, and each lane then starts at its next word with
+``first``. Idle is measured in core cycles, because a stopped strobe writes
+no idle words at all. A front is idle when every lane has been idle for those
+8 core cycles and the aligner and decoder are empty.
+
+The aligner keeps a queue of four valid words a lane. It emits one 288-bit
+word when every lane has a head word, and the heads must agree on ``first``.
+The port skew of two lane cycles plus the spread of the lane synchronizers
+needs about 2.8 words of deskew, so four words are enough. A lane whose head
+is ``first`` while another's is not, or that waits more than 6 core cycles
+for its partners, has an unpaired marker. The front counts it, flushes its
+queues and resynchronizes.
+
+Units
+-----
+
+All units are RTL modules of the flat top level. The instance names below are
+used by the flow's queries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - contents
+   * - ``u_host_front``, ``u_dram_front``
+     - ``receive_front``
+     - lane clocks, ``core_clk``
+     - nine ``lane_buffer``, one ``lane_aligner``, four ``secded_decoder``
+   * - ``u_command_decoder``
+     - ``command_decoder``
+     - ``phy_clk``
+     - command capture, open rows, MR3, window match, descriptors, read
+       schedule
+   * - ``u_descriptor_fifo``
+     - ``async_fifo``
+     - ``phy_clk`` to ``core_clk``
+     - 12-bit descriptors
+   * - ``u_result_read_fifo``
+     - ``async_fifo``
+     - ``phy_clk`` to ``core_clk``
+     - 15-bit result reads, four entries
+   * - ``u_config_mirror``
+     - ``mirror_handshake``
+     - ``core_clk`` to ``phy_clk``
+     - window map, RL and clear toggle, 122 bits
+   * - ``u_status_mirror``
+     - ``mirror_handshake``
+     - ``core_clk`` to ``phy_clk``
+     - status words 0 to 6, 448 bits
+   * - ``u_return_path``
+     - ``return_path``
+     - ``core_clk``, ``phy_clk``
+     - result macro read, eight ``secded_encoder``, return FIFO, launch
+       stage, status encoding
+   * - ``u_burst_router``
+     - ``burst_router``
+     - ``core_clk``
+     - descriptor queues, pairing, resynchronization, dispatch
+   * - ``u_config_registers``
+     - ``config_registers``
+     - ``core_clk``
+     - packet parser, registers, start and clear
+   * - ``u_sequencer``
+     - ``sequencer``
+     - ``core_clk``
+     - instruction fetch and issue, loop counter, per-instruction counters
+   * - ``u_instruction_buffer``
+     - ``instruction_buffer``
+     - ``core_clk``
+     - two ``sram_256x64``, one per half
+   * - ``u_weight_buffer``
+     - ``weight_buffer``
+     - ``core_clk``
+     - eight ``sram_256x128`` as four 256-bit banks, row r in bank r mod 4
+   * - ``u_operand_buffer``
+     - ``operand_buffer``
+     - ``core_clk``
+     - two ``sram_256x128`` as one 256-bit bank
+   * - ``u_mac_array``
+     - ``mac_array``
+     - ``core_clk``
+     - ``LANES`` INT8 multipliers (24 to 32, default 32), 32 INT32
+       accumulators
+   * - ``u_result_buffer``
+     - ``result_buffer``
+     - ``core_clk``
+     - four ``sram_64x256``, the store register, the read port
+   * - ``u_status_counters``
+     - ``status_counters``
+     - ``core_clk``
+     - counters and flags, status words 0 to 6
+
+Wrappers
+~~~~~~~~
+
+Every kit cell is behind a wrapper, so the rest of the RTL is portable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - ports
+     - contents
+   * - ``clock_mux``
+     - ``clk_func``, ``clk_scan``, ``test_mode``, ``clk_out``
+     - clock multiplexer
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gclk``
+     - ICGx2_ASAP7_75t_R, ``test_enable`` on its SE pin
+   * - ``sync_cell #(WIDTH)``
+     - ``clk``, ``d``, ``q``
+     - two flops a bit, no reset
+   * - ``reset_sync``
+     - ``clk``, ``rst_async_n``, ``test_mode``, ``rst_n``
+     - asserts at once, releases after two ``clk`` edges, held released in
+       ``test_mode``
+   * - ``sram_256x64``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
+       ``rdata[63:0]``
+     - fakeram_256x64
+   * - ``sram_256x128``
+     - as above, 128-bit data
+     - fakeram_256x128
+   * - ``sram_64x256``
+     - as above, ``addr[5:0]``, 256-bit data
+     - fakeram7_64x256
+
+Read data of every SRAM is valid only in the cycle after a read with ``ce``
+high. The kit has no simulation model of fakeram7_64x256, so the testbench
+carries one (write overwrites, read data registered, read before write). It
+is kept out of the RTL directory so that synthesis keeps the macro.
+
+Receive front
+~~~~~~~~~~~~~
+
+Each front takes nine lanes and delivers one aligned, corrected 256-bit word
+a lane cycle to the router.
+
+=======================  ===  ==================================================
+port                     dir  meaning
+=======================  ===  ==================================================
+``lane_clk[8:0]``        in   lane clocks, after their muxes
+``lane_rst_n[8:0]``      in   lane resets, from each lane's ``reset_sync``
+``lane_data[287:0]``     in   lane N in ``[32N+31:32N]``
+``lane_valid[8:0]``      in   word carries burst data
+``lane_first[8:0]``      in   word holds beats 0 to 3
+``core_clk``             in
+``core_rst_n``           in   from ``u_core_reset_sync``
+``word_valid``           out  one aligned, decoded word
+``word_first``           out  the word holds beats 0 to 3
+``word_data[255:0]``     out  corrected data, beat b in ``[64b+63:64b]``
+``word_poison``          out  a beat of this word is uncorrectable
+``front_idle``           out  every lane idle for 8 core cycles, aligner empty
+``front_in_reset``       out  some lane's synchronized in-reset indication
+``count_corrected``      out  beats of this word corrected (0 to 4)
+``count_uncorrectable``  out  beats of this word uncorrectable (0 to 4)
+``event_overrun``        out  a lane buffer overran (one cycle)
+``event_unpaired``       out  a marker found no partner (one cycle)
+``event_resync``         out  the front started resynchronizing (one cycle)
+=======================  ===  ==================================================
+
+A lane buffer has four entries of 34 bits (``first``, ``valid``, 32 data
+bits), written at every lane clock edge, and a 3-bit Gray write pointer
+through a ``sync_cell``. An overrun is seen on the core side, when the
+synchronized write pointer is more than four entries ahead of the read
+pointer. There is no register between the synchronized pointer and the entry
+select, because derivation (b) has no room for one. Words of one burst leave
+the front as the ``first`` word and then the second word, never interleaved
+with another burst. The decode takes two core cycles.
+
+Crossing FIFOs and mirrors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All three FIFOs are instances of one ``async_fifo``. Its ports are
+``write_clk``, ``write_rst_n``, ``write_valid``, ``write_ready``,
+``write_data``, ``write_partner_in_reset`` on the write side and
+``read_clk``, ``read_rst_n``, ``read_valid``, ``read_ready``, ``read_data``,
+``read_partner_in_reset`` on the read side. ``read_data`` is the entry at the
+read pointer, without a register. The pointers are Gray coded and one bit
+wider than the address.
+
+==============  =================  =====  ===========  ===========================================
+FIFO            direction          width  depth        entry
+==============  =================  =====  ===========  ===========================================
+descriptor      ``phy_clk`` to     12     at least 4   ``{kind[1:0], target[2:0], index[6:0]}``
+                ``core_clk``
+result-read     ``phy_clk`` to     15     4            ``{tag[7:0], vector[5:0], half}``
+                ``core_clk``
+return          ``core_clk`` to    584    4            tag and eight 72-bit code words
+                ``phy_clk``
+==============  =================  =====  ===========  ===========================================
+
+The descriptor FIFO must hold what the decoder pushes during one pointer round
+trip (about 7 ns). At DDR4 command spacing that is at most three descriptors,
+so four entries are enough. A descriptor that finds the FIFO not ready is
+dropped and counted, because the decoder cannot stall.
+
+================  ========================================================
+descriptor field  values
+================  ========================================================
+``kind``          0 write, 1 read, 2 REF
+``target``        0 none, 1 configuration, 2 instruction, 3 operand,
+                  4 result, 5 stream, 6 status
+``index``         burst index (A9 to A3), or the status location for a
+                  status read
+================  ========================================================
+
+The mirrors are continuous copies. The source loads its data into a hold
+register whenever the handshake is idle and toggles a request through a
+``sync_cell``. The destination copies the hold register when it sees the
+toggle and toggles an acknowledge back. The ports are ``source_clk``,
+``source_rst_n``, ``source_data``, ``destination_clk``,
+``destination_rst_n``, ``destination_data`` and ``destination_update``. The
+decoder applies the copied map and RL only while no result or status read is
+scheduled or being launched.
+
+Result path
+~~~~~~~~~~~
+
+The decoder tells the return path about every result and status read it
+schedules, one a cycle.
+
+=============================  =============================================
+signal                         meaning
+=============================  =============================================
+``read_scheduled_valid``       a read is scheduled this cycle
+``read_scheduled_status``      1 status read, 0 result read
+``read_scheduled_index[6:0]``  result burst index, or status location
+``read_scheduled_cycle[6:0]``  launch cycle, modulo 128, of the phy cycle
+                               counter
+``read_scheduled_half``        launch starts on beats 2 and 3
+=============================  =============================================
+
+The launch is never more than 29 cycles ahead (RL 63 in slot 1), so a 7-bit
+cycle number and the half make a tag that no two reads in flight share.
+
+The result buffer read port is driven straight from the result-read FIFO.
+
+=====================  ===  ===================================================
+signal                 dir  meaning
+=====================  ===  ===================================================
+``read_valid``         in   a result read, from the FIFO's ``read_valid``
+``read_vector[5:0]``   in   result vector
+``read_half``          in   0 macros 0 and 1 (accumulators 0 to 15), 1 macros
+                            2 and 3
+``read_data[511:0]``   out  next cycle, straight from the two macros
+=====================  ===  ===================================================
+
+Macro m holds accumulators 8m to 8m+7 of every vector. A read wins over a
+store, which waits in the store register.
+
+SEC-DED code
+------------
+
+Every beat on the lanes and on ``res_data`` is a 72-bit Hsiao code word
+``{check[7:0], data[63:0]}``, with the check byte on lane 8. Each data bit i
+has an 8-bit column of odd weight. Check bit j is the XOR of the data bits
+whose column has bit j set, and check bit j's own column is the unit vector
+``1 << j``.
+
+Data bits 0 to 55 take the 56 values of weight 3 in increasing order, and
+bits 56 to 63 take the eight smallest values of weight 5.
+
+=========  =======================================
+data bits  columns (hex)
+=========  =======================================
+0 to 7     07 0B 0D 0E 13 15 16 19
+8 to 15    1A 1C 23 25 26 29 2A 2C
+16 to 23   31 32 34 38 43 45 46 49
+24 to 31   4A 4C 51 52 54 58 61 62
+32 to 39   64 68 70 83 85 86 89 8A
+40 to 47   8C 91 92 94 98 A1 A2 A4
+48 to 55   A8 B0 C1 C2 C4 C8 D0 E0
+56 to 63   1F 2F 37 3B 3D 3E 4F 57
+=========  =======================================
+
+The decoder forms the syndrome, the received check byte XOR the check byte
+computed from the received data.
+
+==============================  ============================================
+syndrome                        outcome
+==============================  ============================================
+zero                            clean
+equal to the column of bit i    data bit i is flipped back, counted as
+                                corrected
+weight 1                        a check bit was wrong, the data is used as
+                                received, counted as corrected
+anything else                   uncorrectable, counted, the burst is poisoned
+==============================  ============================================
+
+For example, data 0x0000000000000001 has check byte 0x07, data
+0x8000000000000000 has 0x57, data 0x0123456789ABCDEF has 0x42 and all ones
+has 0xD8.
+
+Commands, windows and registers
+-------------------------------
+
+The command set is in the interface document, section Commands, and the
+windows in section Windows. The configuration packet format, the registers
+and the start and clear commands are in section Configuration packets, the
+instruction set in section Instructions, and the status words in section
+Status. This section gives the reasons for their timing rules.
+
+An instruction burst is written into a 64-bit SRAM port, one beat a core
+cycle, so it takes eight core cycles. Bursts can arrive every 2.5 ns and the
+lane buffers hold only 5 ns, so the router cannot wait for the writer. It
+drops a burst that its target cannot take and counts it. The path through the
+front varies by at most 1.65 ns with the pointer path and the synchronizer
+phase, and the router sees bursts only on core edges. Two instruction writes
+10 ns apart at the port therefore reach the router at least 8.35 ns, or nine
+core cycles, apart, and the writer has its eight cycles. The configuration
+parser applies its eight words one a cycle in the same way, so configuration
+writes also need 10 ns.
+
+A host operand write wins over a MACO read of the operand buffer, because a
+front cannot be stalled, and the MACO waits. A result read wins over a store,
+because the read has a fixed launch edge. The store then waits in the 1024-bit
+store register, so the accumulators are free for the next burst. A second
+STORE waits while that register is still full. The interface document,
+section Requests that meet, gives every outcome.
+
+A status read is an RD with MPR enabled on page 3. The decoder schedules it
+like a result read, and the launch stage encodes the requested status words
+from the ``phy_clk`` copy. The DRAM also answers the MPR read with a burst on
+the DRAM side. That burst has its own read descriptor and the router drops
+it. A core field reaches the status copy within about 15 ns, inside the
+40 ns that the interface document allows (derivation (f)).
+
+Read latency
+------------
+
+RL is counted in CK at the DDR4 pins and set by configuration, from 24 to 63.
+The PHY presents a command to the block four CK after it was on the DDR4
+pins, and it drives DQ two CK after the ``phy_clk`` edge that launches
+``res_data``. So of RL, six CK are spent in the PHY. A read in slot s starts
+at CK offset ``m = RL + s - 6`` after its capture edge E0, which the
+interface document, section Results, turns into a launch edge and a
+``res_valid`` pattern. A read whose data is late is described there too.
+
+Budgets
+-------
+
+Each derivation lists its assumptions. Times are at register clock pins
+unless stated. The stage counts are the design's, and the latency script
+and the bench confirm them against the RTL in simulation.
+
+(a) Synchronizer bound
+~~~~~~~~~~~~~~~~~~~~~~
+
+A two-flop synchronizer makes a change visible at its second stage at most
+two destination cycles plus the setup window after the change reaches the
+first stage. Take the setup window as 0.05 ns and a change that reaches the
+first stage at time 0.
+
+If the change arrives just after the setup window of an edge has closed, it
+waits almost one cycle plus the window for the next edge, is captured cleanly
+there and passes the second stage one cycle later, at 2T + 0.05 at most. If
+it arrives inside the setup window of an edge, the first stage may go
+metastable. It then resolves within that cycle to the new value, which is
+visible one edge earlier, or to the old one, and the next edge captures the
+new value cleanly. That edge is at most T + 0.05 after the arrival, because
+the arrival was inside the window of the edge before. So the metastable case
+ends no later than the clean case, and the two do not add. The first version
+of these budgets counted the phase wait, a cycle for metastability and the
+second stage as three full cycles, and the tables show that count beside ours
+(three-cycle).
+
+===============================  ======  ================  ===========
+destination                      T (ns)  bound, 2T + 0.05  three-cycle
+===============================  ======  ================  ===========
+``core_clk`` (from lanes, phy)   1.00    2.05              3.00
+``phy_clk`` (from core)          1.25    2.55              3.75
+===============================  ======  ================  ===========
+
+Nothing crosses into a lane clock domain apart from ``host_rst_n`` and
+``dram_rst_n``. Adding the 0.6 ns pointer path, a pointer launched at a source
+edge is visible 2.65 ns later in the core and 3.15 ns later in ``phy_clk``.
+
+(b) Elastic buffer margin
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane word is written at lane edge W together with the write pointer. The
+buffer has four entries at 1.25 ns, so the same entry is written again at
+W + 5.0 ns. The entry select comes straight from the synchronized pointer,
+with no register in between.
+
+===========================================  ==========  ===========
+step                                         this count  three-cycle
+===========================================  ==========  ===========
+pointer at the first stage                   W + 0.60    W + 0.60
+pointer visible in the core                  W + 2.65    W + 3.60
+entry read at the next core edge             W + 3.65    W + 4.60
+entry written again                          W + 5.00    W + 5.00
+spare                                        1.35        0.40
+===========================================  ==========  ===========
+
+Any added stage costs a full core cycle. A third synchronizer flop or a
+register ahead of the entry select is therefore forbidden, and the pointer
+paths are kept well under their 0.6 ns bound. The Gray-bus script checks them
+on the routed design.
+
+(c) Result read at RL 24
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot 0 result read at RL 24 (15.0 ns) is the tightest case. Slot 1 at RL 24
+launches at the same edge with the odd half, and a larger RL only waits
+longer on the ``phy_clk`` side. The PHY tree insertion is at most 0.15 ns. The
+core insertion (at most 0.35 ns) only shifts the core edges, whose phase to
+``phy_clk`` is arbitrary anyway, so the synchronizer bound already covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - after the command at the DDR4 pins (ns)
+     - after E0 (ns)
+     - bound
+   * - command at the DDR4 pins
+     - 0
+     - -2.50
+     - four CK in the PHY
+   * - capture edge E0
+     - 2.50
+     - 0
+     -
+   * - one-cycle decode, result-read entry and write pointer loaded at E1
+     - 3.75
+     - 1.25
+     - clock pin up to 1.40
+   * - pointer at the core's first stage
+     - 4.50
+     - 2.00
+     - 1.40 + 0.60
+   * - pointer visible in the core
+     - 6.55
+     - 4.05
+     - + 2 x 1.00 + 0.05
+   * - macros sample the entry's address, return write pointer advances
+     - 7.55
+     - 5.05
+     - next core edge
+   * - return pointer at the phy first stage
+     - 8.15
+     - 5.65
+     - 5.05 + 0.60
+   * - encoded data written into the return entry
+     - 8.55
+     - 6.05
+     - one core cycle, macro access and encoders
+   * - return pointer visible in ``phy_clk``
+     - 10.70
+     - 8.20
+     - + 2 x 1.25 + 0.05
+   * - launch register could load
+     - 11.95
+     - 9.45
+     - next phy edge, so ready for E0 + 8 (10.00)
+   * - launch edge E0 + 9
+     - 13.75
+     - 11.25
+     - one full ``phy_clk`` cycle spare
+   * - first beat on DQ
+     - 15.00
+     - 12.50
+     - two CK in the PHY
+
+The return pointer advances in the same cycle as the macro read, one core
+cycle before the encoded data is written into its entry. This is safe because
+the ``phy_clk`` side cannot sample the entry earlier than two of its cycles
+(2.5 ns) after the pointer reaches the first stage, while the data is written
+one core cycle after the pointer and its path is bounded at 1.0 ns, so it is
+in place 2.0 ns after the pointer edge. The address path from the result-read
+entry to the macro pins is a FIFO word path with the same 1.0 ns bound.
+
+The decode was shortened from two ``phy_clk`` cycles to one to reach this
+spare. The macro access (0.22 ns) and the encoders must fit one core cycle,
+and that figure rests on the typical-only SRAM model, so it is an estimate
+until the slow corner closes with it.
+
+A result read is pushed toward the core at cycle ``max(E1, launch - 8)``.
+A read at any RL therefore sees the same core-side timeline as at RL 24, and
+the extra latency waits in the decoder's schedule. An entry of the return FIFO
+is taken no earlier than eight ``phy_clk`` cycles before its launch and freed
+at the launch. DDR4 allows one read every 4 CK, which is two ``phy_clk``
+cycles, so at most four reads hold entries at once and four entries are
+enough. Every read is held between its capture and its launch, up to 29
+cycles at RL 63, so the decoder's schedule and the launch schedule together
+must hold up to 15 reads.
+
+A result read whose entry has not reached the launch stage by its launch edge
+drives no ``res_valid`` for its beats. It sets ``result_late`` and counts in
+``late_results``, and its entry is dropped when it arrives, because its tag
+is no longer the one due. With RL 24 or more and one read every 4 CK this
+happens only when a reset intervenes.
+
+(d) Burst-to-result latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency runs from the last lane word of the last burst of a MAC
+instruction at the port to the result of the following STORE being written
+into the result macros, without contention. The lane capture is 0.75 ns from
+the word at the pin to the next strobe edge after the host front's 0.5 ns
+input delay, plus 0.35 ns of lane tree insertion. The DRAM front, with its
+0.6 ns, is 0.1 ns shorter.
+
+===========================================  ==========  ===========
+stage                                        this count  three-cycle
+===========================================  ==========  ===========
+lane capture                                 1.10        1.10
+pointer synchronization                      2.65        3.60
+buffer read                                  1.00        1.00
+alignment                                    1.00        1.00
+SEC-DED, two stages                          2.00        2.00
+router and MAC operand register              1.00        1.00
+multiply, two stages                         2.00        2.00
+accumulate                                   1.00        1.00
+store token into the store register          1.00        1.00
+macro write                                  1.00        1.00
+total at 32 lanes                            13.75       14.70
+one more MAC cycle at 24 lanes               1.00        1.00
+total at 24 lanes                            14.75       15.70
+limit                                        16.00       16.00
+===========================================  ==========  ===========
+
+The router's output register doubles as the MAC operand register. The store
+register costs one cycle, and it keeps the accumulators free while a result
+read holds the macros. The latency script measures the figure in simulation
+over the lane-to-core phases.
+
+(e) Throughput
+~~~~~~~~~~~~~~
+
+The measured instruction is a MACO of 512 bursts from the operand buffer,
+four passes over its 128 bursts. Each core cycle reads one 256-bit operand row
+and one 256-bit weight row, and a burst needs two of each.
+
+=====================================  ===========================
+item                                   value
+=====================================  ===========================
+rows read                              1,024 operand, 1,024 weight
+cycles from issue to retirement        1,024 + F
+cycles a burst                         2.0 + F / 512
+limit                                  2.1 at 32 lanes, F at most 51
+=====================================  ===========================
+
+F is the pipeline fill from issue to the first row read, a few cycles, plus
+any cycle in which a host operand write takes the bank. Consecutive weight
+rows lie in consecutive banks, so weight reads never meet. The workload run
+reports the figure as ``FIGURE burst_cycles``. At 24 lanes a burst takes three
+cycles, and the host spaces its stream reads to 3 ns. At 32 lanes the DRAM
+stream runs at the full lane rate, one burst every 2.5 ns, which a MACD takes
+in 2.0 ns.
+
+(f) When a configuration change takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document promises the new map and RL to a command captured
+40 ns after the last lane word of the configuration burst. Counted from that
+word at the port:
+
+=============================================  =========  ========
+step                                           duration   at (ns)
+=============================================  =========  ========
+front and router (first six rows of (d))       8.75       8.75
+parser applies eight words, one a cycle        9.00       17.75
+mirror finishes a copy already under way       8.05       25.80
+new request visible in ``phy_clk``             3.15       28.95
+destination copies the hold register           1.25       30.20
+applied at the next edge                       1.25       31.45
+first command decoded with it                  1.25       32.70
+=============================================  =========  ========
+
+The mirror round trip of 8.05 ns is the request into ``phy_clk`` (3.15), the
+destination's capture edge (1.25), the acknowledge into the core (2.65) and
+the source's next edge (1.0). A read issued before the configuration WR does
+not hold the change back. Even at RL 63 its last beat is launched no later
+than 41.25 ns after the WR, while the configuration burst's last word reaches
+the port no sooner than CWL plus four CK (12.5 ns) after the WR, so the read
+is gone 28.75 ns after that word, before the copy arrives. The status copy follows the same
+mirror, so a core field reaches it within about 15 ns, well inside the
+40 ns the interface document allows.
+
+Crossing constraints
+--------------------
+
+Clock groups are not set between functional clocks. A group would remove the
+bounds that every crossing needs, and sign-off requires every crossing to
+keep a bound. Without groups and without bounds, a crossing is timed as if
+the clocks were synchronous, for example a lane entry launched at 3.75 ns and
+captured by the core at 4.0 ns, which leaves about 220 ps for 2,448 entry
+bits. So each crossing class gets a ``set_max_delay -ignore_clock_latency``
+for its datapath and a ``set_false_path -hold``. The bound excludes the clock
+insertion because the derivations count from the register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - where
+     - bound
+     - reason
+   * - Gray pointers
+     - 18 lane write pointers, two pointers on each of the three FIFOs
+     - 0.6 ns, and 0.1 ns bit-to-bit skew
+     - derivations (b) and (c)
+   * - FIFO entries
+     - lane buffer entries (18 x 4 x 34 bits), descriptor, result-read (to
+       the macro address pins) and return entries
+     - 1.0 ns
+     - the earliest read is two core cycles (2.0 ns) or two ``phy_clk``
+       cycles (2.5 ns) after the pointer edge
+   * - in-reset indications
+     - each side of each FIFO, each lane to the core
+     - 0.6 ns
+     - same cells as the pointers, so they arrive on the same time scale
+   * - mirror request and acknowledge
+     - both mirrors, both directions
+     - 0.6 ns
+     - as the pointers
+   * - mirror data
+     - hold register to destination register, 122 and 448 bits
+     - 1.0 ns
+     - the destination copies no earlier than two ``phy_clk`` cycles after
+       the request toggles
+   * - reset inputs
+     - the four reset ports to their ``reset_sync`` cells
+     - 1.0 ns
+     - keeps the reset distribution inside the times of the reset table
+
+The pointer bit-to-bit skew is kept under 0.1 ns by placing each bus's source
+register and first synchronizer stage together. In ``shift`` only
+``scan_clk`` exists and no crossing is constrained.
+
+Ports
+~~~~~
+
+The ``cmd_`` inputs and ``res_`` outputs are timed from ``phy_clk`` at the
+pin with 0.81 ns outside. Of the 1.25 ns cycle that leaves 0.41 ns after the
+uncertainty, and the tree insertion (up to 0.15 ns) is spent before the
+capture or launch, so the capture and launch registers must sit within about
+30 um of their pins. Input hold at the fast corner costs a few delay cells
+a ``cmd_`` bit.
+
+The lane inputs are timed from the mean clock arrival of their lane with
+0.5 ns (host) and 0.6 ns (DRAM) outside, which leaves over 0.6 ns to the first
+register. Because the mean arrival hides the insertion of the lane tree, a
+separate project check times the hold of every lane input from the strobe at
+the pin, with 0 ns minimum input delay, at both corners on the placed and
+routed design.
+
+Die and outline
+---------------
+
+The macro area comes from the macro sizes in the kit's LEF. The cell area is
+an early estimate, pending the first synthesis, and the outline will be
+recomputed from that synthesis and frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - size (um)
+     - area (um2)
+   * - fakeram_256x128 (8 weight, 2 operand)
+     - 10
+     - 16.72 x 84.0
+     - 14,044.8
+   * - fakeram_256x64 (instructions)
+     - 2
+     - 16.72 x 42.0
+     - 1,404.5
+   * - fakeram7_64x256 (results)
+     - 4
+     - 33.25 x 46.8
+     - 6,224.4
+   * - macros
+     - 16
+     -
+     - 21,673.7
+   * - scan flops (estimate)
+     - 15,000
+     - 0.365 each
+     - 5,475
+   * - other cells (estimate)
+     - 37,000
+     - 0.085 each
+     - 3,145
+   * - total (estimate)
+     -
+     -
+     - 30,294
+   * - core at 52% utilization
+     -
+     -
+     - 58,257
+
+At 1.4:1 that is a core of about 286 x 204 um. The first floorplan uses
+285 x 202 um (57,570 um2), 52.6% at the estimate.
+
+The pins need about 656 places on the north edge (nine host lanes of 35 pins,
+48 command pins, 290 result pins and three clock and reset pins), 316 on the
+south edge and 37 on the west edge. The densest stretch holds the command,
+result and ``phy_clk`` pins, about 340 between x 180 and 280 um, which gives
+each pin about 0.29 um or six M5 tracks.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the edges inward. The host front
+sits under its lanes on the north edge and the DRAM front over its lanes on
+the south edge, so every lane buffer is under its own pins and the 18 lane
+trees stay small. The weight banks lie under the MAC array, and the result
+macros lie between the MAC array and the ``res_`` pins.
+
+.. code-block:: text
+
+   north pins: host lanes 0..8 (x 10..180)        phy_clk, cmd_, res_ (x 180..280)
+   y 202 +------------------------------------------------------------------------+
+         | host lane buffers, aligner, SEC-DED       | capture, decode, launch    |  host band, 16 um
+   y 186 | [INS0|INS1]  host data  [RES0|RES1]  [RES2|RES3]                       |  north macros, 47 um
+   y 139 | sequencer  config  router  MAC array  result encode, return FIFO       |  core band, 35 um
+   y 104 | [OPD0|OPD1]  [W0|W1]  [W2|W3]  [W4|W5]  [W6|W7]                        |  south macros, 84 um
+   y  20 | DRAM lane buffers, aligner, SEC-DED                                    |  DRAM band, 20 um
+   y   0 +------------------------------------------------------------------------+
+   west pins: core_clk, core_rst_n, scan (mid height)      south pins: DRAM lanes 0..8
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - reason
+   * - fronts in the edge bands
+     - each lane buffer under its own pins, short lane trees, and the input
+       budget spent on the pin path
+   * - capture, decode and launch at x 180 to 280
+     - the ``phy_clk`` port budget leaves about 30 um between pin and register
+   * - result row from x 90 to the east edge
+     - under the ``res_`` pins, so the macro read, the encoders and the
+       return FIFO are short to the launch stage
+   * - weight banks under the MAC array
+     - one 256-bit row a cycle into the MAC array, and LDW data from the
+       DRAM front below
+   * - operand bank at the west end of the south row
+     - next to the weights for MACO and near the sequencer, with host
+       operand data reaching it through the core band
+   * - instruction pair at the north-west
+     - between the host front that writes it and the sequencer that reads it
+   * - about 40 um free between the instruction pair and the result row
+     - room for the host front's data on its way to the core band
+   * - core clock and scan pins on the west edge, mid height
+     - the core band is at mid height, and the core tree reaches both macro
+       rows from there
+
+Each ``[A|B]`` is a mirrored pair. A is mirrored (MY) and B is in R0, so their
+west-edge M4 pins face a shared channel, and the address, data and output
+registers of a bank share that channel. The weight, operand and instruction
+channels are about 12 um wide and about 30% full. A result macro has 521
+signal pins, and a 12 um channel could not hold its registers and hold
+buffers, so each result pair gets a channel of about 30 um and the write data
+staging stays in the core band. Signals cross the macros on M5 and above.
+Every macro input needs about 50 ps of hold at every corner, so the channels
+leave room for delay cells.
+
+We expect to move macros and bands once placement, congestion and the worst
+timing paths are known.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry the power mesh. The static IR drop
+limit is 2% per rail, with 4 mW for every active SRAM. The SRAM figure rests
+on the typical-only SRAM model and is an estimate.
+
+Status of the figures
+---------------------
+
+No synthesis, placement or simulation has run yet. Every time in the budgets
+above is a derivation from the stated bounds, not a measurement. The cell
+counts and cell area are an early estimate until the first synthesis. The
+stage counts of derivations (c), (d) and (f) will be checked against the RTL
+and by the latency script, the pointer bounds by the Gray-bus script on the
+routed design, and the throughput by the workload run.
