@@ -1,0 +1,16 @@
+// Integrated clock gate, forced open by test_enable during scan shift
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_gate_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule
