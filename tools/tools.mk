@@ -1,0 +1,18 @@
+# Tool commands of the flow. The Makefile names only these variables.
+
+# Synthesis: gatesyn script with its words (output folder, threads, file list,
+# SDC, libraries). Constraints may source the sign-off helper from /opt/signoff.
+SYNTHESIZE = SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Layout: laypnr runs the OpenROAD scripts of flow/
+LAYOUT = laypnr -threads $(THREADS) -exit
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Equivalence of the placed database with the RTL: reference, netlist without
+# scan outputs and taps, job file and check, all in tools/eqcheck/.
+EQUIVALENCE = tools/eqcheck/run.sh
+EQUIVALENCE_FILES = tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/strip_scan.tcl
+
+# Simulator, for the testbench targets
+SIMULATE = poppy sim
