@@ -1,0 +1,64 @@
+# Floorplan: outline, macros, pins, taps, power grid and the scan swap
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline from the synthesized area
+# Flops are counted at the size of their scan twins, which replace them below.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+foreach library [$db getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+source $::env(FLOW_DIR)/macros.tcl
+source $::env(FLOW_DIR)/pins.tcl
+
+# Taps
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source $::env(FLOW_DIR)/pdn.tcl
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+write_db $::env(STAGE_DIR)/floorplan.odb
+write_def $::env(STAGE_DIR)/floorplan.def
+write_verilog $::env(STAGE_DIR)/floorplan.v

@@ -1,0 +1,54 @@
+# Layout settings of icefall_ndp, by stage (lengths in um)
+
+# Floorplan
+set core_utilization 0.52
+set aspect_ratio 1.4
+set core_margin 2.16
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+
+# Macro rows, measured from the core edges
+set host_band 16.2
+set dram_band 20.0
+set instruction_row_west 0.0
+set instruction_channel 12.0
+set result_channel 30.0
+set weight_channel 12.0
+set south_row_order {weight0 weight1 operand weight2 weight3}
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set host_lane_span {10.0 180.0}
+set phy_pin_west 182.0
+set east_pin_margin 10.0
+set west_pin_pitch 1.08
+
+# Power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 10.8
+set mesh_m8_width 1.6
+set mesh_m9_width 1.6
+set mesh_pitch 21.6
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chain_count 16
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_buffer_master BUFx2_ASAP7_75t_L
+set scan_row_pitch 10.8
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set clock_wire_layer M5
+set port_buffer BUFx4_ASAP7_75t_L
+set place_density 0.60
+set max_fanout 24
+set setup_margin 0
