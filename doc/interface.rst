@@ -469,7 +469,8 @@ reset           minimum      while it is low
 After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY gives at least 8 edges
 on each lane clock of that front with ``valid`` low, and these come before the
 REF that follows the reset. After any reset the host issues a REF before
-engine traffic.
+engine traffic, no earlier than 100 ns after the last reset has risen, so that
+every in-reset indication has crossed to the other clocks.
 
 What a reset of one domain alone does:
 

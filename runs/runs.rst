@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty unless the
+row says otherwise. WNS and TNS are the worst over the functional clocks.
+"est." marks parasitics estimated from placement.
+
+=====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
+run                    stage        WNS (ps)    TNS (ps)  hold      overflow   DRC    area                        record
+=====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
+synth-lanes32          synthesis    -147 (1)    -32,121   n/a       n/a        n/a    67,156 cells, 31,548 um2    `sizing`_
+synth-lanes24          synthesis    -258 (1)    -116,144  n/a       n/a        n/a    72,943 cells, 32,364 um2    `sizing`_
+place-first            placement    +56.6 est.  0         not run   n/a        n/a    75,096 cells, 53.4%         `place_first`_
+=====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
+
+(1) Synthesis slack with ideal clocks and wires by fan-out, before any repair.
+
+.. _sizing: sizing.rst
+.. _place_first: place_first.rst

@@ -1,0 +1,365 @@
+# Floorplan and scan targets of icefall_ndp, held against a placed DEF and the layout settings
+#
+# Environment: FLOORPLAN_DEF (the DEF), LEF_FILES (optional, technology LEF
+# first), SCAN_STAGE ("stitched", the default, or "unstitched" for a DEF from
+# before the chains are stitched). Exits 1 when any target is missed.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow settings.tcl]
+
+# Targets
+set target_utilization 0.52
+set utilization_tolerance 0.04
+set target_aspect 1.4
+set aspect_tolerance 0.05
+set least_macro_channel 12.0
+set least_result_channel 30.0
+set channel_tolerance 0.5
+set target_chains 16
+set top_signal_layer M7
+set pin_side_rules {
+    north {host_lane* host_rst_n phy_clk phy_rst_n cmd_* res_*}
+    south {dram_lane* dram_rst_n}
+    west {core_clk core_rst_n scan_clk scan_en test_mode scan_in* scan_out*}
+}
+
+set failures 0
+proc verdict {name passed text} {
+    puts [format "%-4s  %-18s %s" [expr {$passed ? "pass" : "FAIL"}] $name $text]
+    if {!$passed} {
+        incr ::failures
+    }
+}
+
+# Design
+if {![info exists ::env(FLOORPLAN_DEF)] || ![file readable $::env(FLOORPLAN_DEF)]} {
+    puts "FAIL  input              FLOORPLAN_DEF names no readable DEF"
+    exit 1
+}
+if {[info exists ::env(LEF_FILES)]} {
+    set lef_files $::env(LEF_FILES)
+} else {
+    set platform [file join $::env(FLOW_HOME) platforms asap7 lef]
+    set lef_files [list $platform/asap7_tech_1x_201209.lef]
+    foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+                  fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+        lappend lef_files $platform/$name.lef
+    }
+}
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_def $::env(FLOORPLAN_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# Utilization and outline
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_WELLTAP} || [$master isCore]} {
+        if {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict placed [expr {$unplaced == 0}] "$unplaced instances without a place"
+verdict utilization_set [expr {abs($core_utilization - $target_utilization) < 1e-6}] \
+    [format "the floorplan sizes the core for %.1f%% (target %.1f%%)" [expr {100 * $core_utilization}] [expr {100 * $target_utilization}]]
+verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "cells %.0f um2 and macros %.0f um2 fill %.1f%% of a %.0f um2 core (target %.0f%% +- %.0f)" \
+        $cell_area $macro_area [expr {100 * $utilization}] [expr {$core_width * $core_height}] \
+        [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+set aspect [expr {$core_width / $core_height}]
+verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+    [format "core %.2f x %.2f um, %.3f:1 (target %.1f:1 +- %.2f)" $core_width $core_height $aspect $target_aspect $aspect_tolerance]
+
+# Macro pairs
+# A fakeram's pins are all on its west edge. R0 and MX keep them west, MY and
+# R180 turn them east. Each macro must face a partner of its own kind across a
+# channel, in the same row.
+proc pin_side {inst} {
+    expr {[$inst getOrient] in {R0 MX} ? "west" : "east"}
+}
+set paired {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[pin_side $inst] ne "east"} continue
+    set partner ""
+    set channel 1e9
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box yMin] != [$box yMin] || [$other_box xMin] < [$box xMax]} continue
+        set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
+        if {$gap < $channel} {
+            set channel $gap
+            set partner $other
+        }
+    }
+    if {$partner eq ""} continue
+    set kind [[$inst getMaster] getName]
+    set least [expr {$kind eq "fakeram7_64x256" ? $least_result_channel : $least_macro_channel}]
+    set matched [expr {[pin_side $partner] eq "west" && [[$partner getMaster] getName] eq $kind
+                       && [$inst getOrient] eq "MY" && [$partner getOrient] eq "R0"}]
+    verdict macro_pair [expr {$matched && $channel >= $least - $channel_tolerance}] \
+        [format "%s (%s) and %s (%s), %s, channel %.1f um (at least %.0f)" [$inst getName] [$inst getOrient] \
+            [$partner getName] [$partner getOrient] $kind $channel $least]
+    if {$matched} {
+        lappend paired $inst $partner
+    }
+}
+foreach inst $macros {
+    if {$inst ni $paired} {
+        verdict macro_pair 0 "[$inst getName] ([$inst getOrient]) faces no partner across a channel"
+    }
+}
+verdict macro_count [expr {[llength $macros] == 16}] "[llength $macros] macros (16 expected)"
+
+# Keep-outs
+# No standard cell, tap included, may sit inside a macro's halo.
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+set example ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+            && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            incr intruders
+            if {$example eq ""} {
+                set example " (first: [$inst getName] at [$macro getName])"
+            }
+        }
+    }
+}
+verdict halo_set [expr {$macro_halo >= 1.0}] [format "the floorplan keeps %.1f um around every macro (at least 1.0)" $macro_halo]
+verdict halo [expr {$intruders == 0}] "$intruders cells inside a macro halo$example"
+
+# Pin sides
+proc edge_of {box} {
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    return inside
+}
+set misplaced {}
+set pin_layers {}
+array set lane_span {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach {rule_side patterns} $pin_side_rules {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set side $rule_side
+            }
+        }
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+        lappend misplaced "$name (no pin shape)"
+        continue
+    }
+    set bpin [lindex $bpins 0]
+    set box [$bpin getBBox]
+    foreach shape [$bpin getBoxes] {
+        dict set pin_layers [[$shape getTechLayer] getName] 1
+    }
+    set edge [edge_of $box]
+    if {$side eq "" || $edge ne $side} {
+        lappend misplaced "$name ($edge, expected [expr {$side eq {} ? {no rule} : $side}])"
+    }
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[regexp {^(host|dram)_lane(\d)_(\w+?)(\[\d+\])?$} $name -> front lane signal]} {
+        lappend lane_span($front,$lane,[expr {$signal eq "clk" ? "clk" : "data"}]) $x
+    } elseif {[string match cmd_* $name] || [string match res_* $name] || $name eq "phy_clk"} {
+        lappend lane_span(phy) $x
+    }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] ports off their edge[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 7] {, }]" : {}}]"
+
+# Lane order
+# Lanes run west to east in lane order, and each strobe lies inside the span
+# of its own data bits, so that the PHY reaches both halves alike.
+foreach front {host dram} {
+    set previous -1e9
+    set ordered 1
+    set centred 1
+    for {set lane 0} {$lane < 9} {incr lane} {
+        set data [lsort -real $lane_span($front,$lane,data)]
+        set strobe $lane_span($front,$lane,clk)
+        if {[lindex $data 0] < $previous} {
+            set ordered 0
+        }
+        set previous [lindex $data end]
+        if {$strobe < [lindex $data 0] || $strobe > [lindex $data end]} {
+            set centred 0
+        }
+    }
+    verdict ${front}_lanes [expr {$ordered && $centred}] \
+        "$front lanes [expr {$ordered ? {in order} : {out of order}}], strobes [expr {$centred ? {inside} : {outside}}] their data pins"
+}
+set host_all {}
+for {set lane 0} {$lane < 9} {incr lane} {
+    lappend host_all {*}$lane_span(host,$lane,data) $lane_span(host,$lane,clk)
+}
+set host_all [lsort -real $host_all]
+set phy_all [lsort -real $lane_span(phy)]
+lassign $host_lane_span host_west host_east
+verdict north_order [expr {[lindex $host_all 0] >= $host_west - 1.0 && [lindex $host_all end] <= $host_east + 1.0
+                           && [lindex $phy_all 0] > [lindex $host_all end]}] \
+    [format "host lanes x %.1f..%.1f (set %.0f..%.0f), then phy_clk, cmd_ and res_ x %.1f..%.1f" \
+        [lindex $host_all 0] [lindex $host_all end] $host_west $host_east [lindex $phy_all 0] [lindex $phy_all end]]
+
+# Routing layers
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set top_index [lsearch $layer_order $top_signal_layer]
+set layers_ok [expr {[lsearch $layer_order $min_routing_layer] >= 0
+                     && [lsearch $layer_order $max_routing_layer] >= 0
+                     && [lsearch $layer_order $max_routing_layer] <= $top_index
+                     && [lsearch $layer_order $min_routing_layer] <= [lsearch $layer_order $max_routing_layer]}]
+verdict routing_layers $layers_ok "signals routed on $min_routing_layer to $max_routing_layer (M1 to $top_signal_layer allowed)"
+set high_pins [lmap layer [dict keys $pin_layers] {
+    expr {[lsearch $layer_order $layer] > $top_index || [lsearch $layer_order $layer] < 0 ? $layer : [continue]}
+}]
+verdict pin_layers [expr {[llength $high_pins] == 0}] "port shapes on [join [lsort [dict keys $pin_layers]] {, }]"
+
+# Scan chains
+# Walk each chain from scan_in through buffers, inverters and lockup latches
+# to the next SI pin, until scan_out. A sync_cell's first stage must hand
+# straight to its own second stage, or the synchronizer would feed the chain.
+proc is_scan_flop {master} {
+    string match SDF* [$master getName]
+}
+proc is_chain_link {master} {
+    regexp {^(BUF|INV|HB|DLL)} [$master getName]
+}
+proc next_in_chain {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [list flop $inst]
+            }
+            if {[is_chain_link $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+proc flop_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop [$inst getMaster]]} {
+        incr scan_flops
+    }
+}
+set stage [expr {[info exists ::env(SCAN_STAGE)] ? $::env(SCAN_STAGE) : "stitched"}]
+verdict chain_setting [expr {$scan_chain_count == $target_chains}] "the flow stitches $scan_chain_count chains ($target_chains expected)"
+if {$stage eq "unstitched"} {
+    puts "note  scan               not judged: SCAN_STAGE=unstitched names a DEF from before stitching ($scan_flops scan flops)"
+} else {
+    set chains 0
+    set chained 0
+    set lengths {}
+    set broken {}
+    set synchronizer_faults {}
+    for {set index 0} {$index < $target_chains} {incr index} {
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend broken "scan_in\[$index\] unconnected"
+            continue
+        }
+        set step [next_in_chain [$bterm getNet]]
+        set length 0
+        set previous ""
+        while {[lindex $step 0] eq "flop"} {
+            set inst [lindex $step 1]
+            if {$previous ne "" && [regexp {^(.*)\.first_stage(\\\[\d+\\\])?} [$previous getName] -> head bit]} {
+                if {[string first "$head.second_stage$bit" [$inst getName]] != 0} {
+                    lappend synchronizer_faults "[$previous getName] -> [$inst getName]"
+                }
+            }
+            incr length
+            set previous $inst
+            set output [flop_output $inst]
+            if {$output eq "" || $length > $scan_flops} {
+                set step {}
+                break
+            }
+            set step [next_in_chain $output]
+        }
+        if {[lindex $step 0] eq "port" && [lindex $step 1] eq "scan_out\[$index\]" && $length > 0} {
+            incr chains
+            incr chained $length
+            lappend lengths $length
+        } else {
+            lappend broken "chain $index ends after $length flops at [expr {$step eq {} ? {nothing} : [lindex $step 1]}]"
+        }
+    }
+    verdict scan_chains [expr {$chains == $target_chains && [llength $broken] == 0}] \
+        "$chains of $target_chains chains run from scan_in to scan_out[expr {[llength $broken] ? ": [join [lrange $broken 0 3] {; }]" : {}}]"
+    verdict scan_flops [expr {$chained == $scan_flops && $scan_flops > 0}] \
+        "$chained of $scan_flops scan flops on a chain[expr {[llength $lengths] ? [format {, lengths %d..%d} [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]] : {}}]"
+    verdict scan_synchronizers [expr {[llength $synchronizer_faults] == 0}] \
+        "[llength $synchronizer_faults] first stages hand on to another flop[expr {[llength $synchronizer_faults] ? ": [lindex $synchronizer_faults 0]" : {}}]"
+}
+
+if {$failures} {
+    puts "FLOORPLAN FAIL: $failures targets missed"
+    exit 1
+}
+puts "FLOORPLAN PASS"
+exit 0

@@ -1,0 +1,84 @@
+include = "signoff/icefall_ndp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/icefall_ndp/synth/icefall_ndp.v"
+def = "build/icefall_ndp/route/final.def"
+gds = "build/icefall_ndp/final/icefall_ndp.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Tester budget of the chain ports in shift, 40% of the scan period outside
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# SRAM macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# Scan is stitched after placement and held off in operation
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the 16 scan chains are stitched by location after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "phy_rst_n", "host_rst_n", "dram_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through the reset_sync of every domain it covers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*pointer_gray*"]
+reason = "Gray pointers of the lane buffers, FIFOs and return FIFO, each into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*release_stage*"]
+reason = "in-reset indications: each reset_sync output that a partner domain watches, through a sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_mirror.request*", "*_mirror.acknowledge*"]
+reason = "request and acknowledge toggles of the configuration and status mirrors"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_lane_buffer.entry*", "*u_descriptor_fifo.entry*", "*u_result_read_fifo.entry*", "*return_entry*"]
+reason = "FIFO entries, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*_mirror.hold_data*"]
+reason = "mirror hold registers, copied only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test pins, held at 0 in operation and at 1 in shift"

@@ -1,0 +1,53 @@
+# Bad floorplan for the floorplan check: four faults planted in a good placed DEF
+#
+# FAULTY_INPUT_DEF is read and FAULTY_OUTPUT_DEF written. The check must report
+# pin_sides, macro_pair, halo and scan_chains as failed on the result.
+
+set platform [file join $::env(FLOW_HOME) platforms asap7 lef]
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+              fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+    read_lef $platform/$name.lef
+}
+read_def $::env(FAULTY_INPUT_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# core_clk moved from the west edge to the north edge
+set die [$block getDieArea]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {[$die dx] / 2.0 / $dbu}] [expr {[$die yMax] / double($dbu)}]] \
+    -force_to_die_boundary
+
+# The west macro of the first weight pair turned back to R0, so its pins face away from the channel
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+        set origin [$inst getLocation]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation {*}$origin
+        break
+    }
+}
+
+# One register dropped into the halo of a result macro
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set keep [$inst getBBox]
+        break
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {[$keep xMax] + 270}] [$keep yMin]
+        break
+    }
+}
+
+# Chain 3 cut at its scan input
+set net [[$block findBTerm {scan_in[3]}] getNet]
+foreach iterm [$net getITerms] {
+    $iterm disconnect
+}
+
+write_def $::env(FAULTY_OUTPUT_DEF)
