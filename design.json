@@ -31,37 +31,146 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane0_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane1_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane2_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane3_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane4_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane5_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane6_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane7_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "host_lane8_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane0_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane1_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane2_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane3_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane4_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane5_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane6_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane7_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "dram_lane8_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane0_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane1_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane2_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane3_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane4_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane5_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane6_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane7_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "host_lane8_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane0_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane1_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane2_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane3_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane4_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane5_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane6_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane7_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dram_lane8_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "phy_rst_n", "active": "low", "sync": false},
-    {"port": "host_rst_n", "active": "low", "sync": false},
-    {"port": "dram_rst_n", "active": "low", "sync": false}
+    {
+      "port": "phy_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "dram_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "icefall_ndp_tb",
-    "files": ["model/icefall_ndp_model_pkg.sv", "tb/icefall_ndp_if.sv", "tb/icefall_ndp_bench_pkg.sv", "tb/icefall_ndp_tb.sv"],
+    "files": [
+      "tb/models/cells.v",
+      "tb/models/fakeram7_64x256.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
+      "model/icefall_ndp_model_pkg.sv",
+      "tb/icefall_ndp_if.sv",
+      "tb/icefall_ndp_bench_pkg.sv",
+      "tb/icefall_ndp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -73,8 +182,8 @@
       "+test=resets_alone",
       "+test=resets_minimum",
       "+test=stopped_lanes",
-      "+test=read_latency",
       "+test=ecc",
+      "+test=read_latency",
       "+test=spacing",
       "+test=store_contention",
       "+test=config_timing"
@@ -82,9 +191,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/icefall_ndp_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_burst_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Cloud-Based FPGA Custom Computing Machines (doctoral dissertation, King Fahd University of Petroleum and Minerals, 2018)"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Cloud-Based FPGA Custom Computing Machines (doctoral dissertation, King Fahd University of Petroleum and Minerals, 2018)"
+    ]
+  }
 }

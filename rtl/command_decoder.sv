@@ -101,6 +101,9 @@ module command_decoder
 
   logic       mpr_enable;
   logic [1:0] mpr_page;
+  logic       slot1_mpr;
+  logic       access_mpr;
+  logic [1:0] access_page;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     assign slot_address[slot] = capture_addr[18*slot +: 18];
@@ -120,7 +123,7 @@ module command_decoder
     assign slot_closes_all[slot] = slot_pre[slot] && slot_address[slot][10];
     assign slot_closes_bank[slot] = (slot_pre[slot] && !slot_address[slot][10]) || ((slot_write[slot] || slot_read[slot]) && slot_address[slot][10]);
 
-    assign slot_descriptor[slot] = slot_ref[slot] || slot_read[slot] || (slot_write[slot] && !mpr_enable);
+    assign slot_descriptor[slot] = slot_ref[slot] || slot_read[slot] || (slot_write[slot] && !(slot == 1 ? slot1_mpr : mpr_enable));
   end
 
   // MR3
@@ -199,8 +202,14 @@ module command_decoder
   assign access_read = slot_read[access_slot];
   assign access_bank = slot_bank[access_slot];
   assign access_index = slot_address[access_slot][9:3];
-  assign access_bank_open = bank_open[access_bank];
-  assign access_open_row = bank_row[access_bank];
+  assign access_bank_open = access_slot && slot_act[0] && slot_bank[0] == access_bank ? 1'b1
+                          : access_slot && (slot_closes_all[0] || slot_closes_bank[0] && slot_bank[0] == access_bank) ? 1'b0
+                          : bank_open[access_bank];
+  assign access_open_row = access_slot && slot_act[0] && slot_bank[0] == access_bank ? slot_address[0] : bank_row[access_bank];
+
+  assign slot1_mpr = slot_mr3[0] ? slot_address[0][2] : mpr_enable;
+  assign access_mpr = access_slot ? slot1_mpr : mpr_enable;
+  assign access_page = access_slot && slot_mr3[0] ? slot_address[0][1:0] : mpr_page;
 
   // window match
   logic [114:0] window_map;
@@ -224,8 +233,8 @@ module command_decoder
   logic [2:0] descriptor_target;
   logic [6:0] descriptor_index;
 
-  assign result_read = access_valid && access_read && !mpr_enable && window_hit[WINDOW_RESULT];
-  assign status_read = access_valid && access_read && mpr_enable && mpr_page == 2'd3;
+  assign result_read = access_valid && access_read && !access_mpr && window_hit[WINDOW_RESULT];
+  assign status_read = access_valid && access_read && access_mpr && access_page == 2'd3;
 
   always_comb begin
     descriptor_kind = DESCRIPTOR_KIND_WRITE;
@@ -236,8 +245,8 @@ module command_decoder
       descriptor_index = 7'd0;
     end else if (access_read) begin
       descriptor_kind = DESCRIPTOR_KIND_READ;
-      if (mpr_enable) begin
-        if (mpr_page == 2'd3) begin
+      if (access_mpr) begin
+        if (access_page == 2'd3) begin
           descriptor_target = DESCRIPTOR_TARGET_STATUS;
         end
       end else if (window_hit[WINDOW_RESULT]) begin

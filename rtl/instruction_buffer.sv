@@ -106,7 +106,7 @@ module instruction_buffer (
   logic clear_mark;
 
   assign mark_bad = burst_end && !burst_clean || write_abort;
-  assign clear_mark = writing && !write_abort && write_word == 3'd7 && burst_slot == 5'd0;
+  assign clear_mark = burst_end && burst_clean && burst_slot == 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -363,7 +363,7 @@ module sequencer (
   assign quiet = !token_pending && !mac_token_busy && !store_full && !burst_open;
   assign finish = op_finish && quiet;
 
-  assign retire = op_load && remaining_zero && !burst_open
+  assign retire = op_load && (remaining_zero && !burst_open || remaining_one && accept_first)
                || op_stream && !op_load && (remaining_zero || remaining_one && accept_first)
                || op_operand && (remaining_zero || remaining_one && operand_read)
                || store_issue

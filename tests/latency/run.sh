@@ -26,8 +26,8 @@ verilator --binary --timing -Wno-fatal -j 3 --top-module latency_probe -Mdir $ob
   ${rtl//,/ } ${bench//,/ } tests/latency/latency_probe.sv > $obj/build.log 2>&1 \
   || { echo "LATENCY FAIL: build, see $obj/build.log"; exit 1; }
 
-# The core clock runs 250 ps a lane cycle faster than the lanes, so lane phases
-# from 0 to 250 ps cover every lane-to-core phase.
+# A lane cycle is 250 ps longer than a core cycle, so the lane-to-core phase
+# steps by 250 ps every lane cycle and start phases from 0 to 250 ps cover all.
 worst=0
 for ((i = 0; i < phases; i++)); do
   phase=$((i * 250 / phases))
