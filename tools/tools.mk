@@ -5,9 +5,12 @@
 SYNTHESIZE = SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-# Layout: laypnr runs the OpenROAD scripts of flow/
+# Layout: laypnr runs the OpenROAD scripts of flow/, which take its own
+# options and commands from the hook file.
 LAYOUT = laypnr -threads $(THREADS) -exit
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # Equivalence of the placed database with the RTL: reference, netlist without
 # scan outputs and taps, job file and check, all in tools/eqcheck/.
