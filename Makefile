@@ -1,4 +1,4 @@
-# Icefall-NDP implementation flow: synthesis, floorplan and placement
+# Icefall-NDP implementation flow: synthesis through routing to GDS
 #
 # Each stage keeps a stamp with the hashes of its inputs and reruns only when
 # that content changes, not when a file is merely touched.
@@ -31,6 +31,9 @@ cell_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_22
     $(LIB_DIR)/asap7sc7p5t_$(group))
 SRAMS = fakeram_256x64 fakeram_256x128 fakeram7_64x256
 LIB_FILES := $(foreach vt,$(VT),$(call cell_libs,$(vt))) $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+# Fast-corner libraries for the stages from the clock tree on. The SRAMs have
+# one view, which serves both corners.
+LIB_FILES_FAST := $(foreach vt,$(VT),$(subst _SS_,_FF_,$(call cell_libs,$(vt)))) $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
     $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -51,8 +54,10 @@ export LEF_FILES
 export LIB_FILES
 export LANES
 export SDC_FUNC = $(SDC_func)
+export LIB_FILES_FAST
+export SDC_SHIFT = $(SDC_shift)
 
-.PHONY: all synth floorplan place report picture equivalence ci clean FORCE
+.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture
 all: place
 
 # Stamp of a stage: hashes of the files in $(1) and the words in $(2). The
@@ -113,6 +118,58 @@ $(PLACE)/summary_%.txt: $(PLACE)/placed.odb $(REPORT_SCRIPTS)
 report: $(PLACE)/summary_func.txt $(PLACE)/summary_shift.txt
 	@cat $^
 
+# Clock trees, then repair at both corners in both modes
+CTS = $(BUILD)/cts
+CTS_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/cts.tcl flow/timing.tcl $(LAYOUT_HOOKS)
+cts: $(CTS)/cts.odb
+
+$(CTS)/inputs.sha256: $(PLACE)/placed.odb FORCE
+	$(call stamp,$(PLACE)/placed.odb $(CTS_SCRIPTS) $(CONSTRAINTS) $(LIB_FILES_FAST),$(LAYOUT_VERSION))
+
+$(CTS)/cts.odb: $(CTS)/inputs.sha256
+	@echo "clock trees"
+	@INPUT_DB=$(abspath $(PLACE))/placed.odb STAGE_DIR=$(abspath $(CTS)) REPORT_DIR=$(abspath $(CTS)) \
+	    $(LAYOUT) flow/cts.tcl > $(CTS)/cts.log 2>&1 || { tail -20 $(CTS)/cts.log; exit 1; }
+	@cat $(CTS)/timing.txt
+
+# Global and detailed routing, fillers, extraction and routed timing
+ROUTE = $(BUILD)/route
+ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/route.tcl flow/timing.tcl $(LAYOUT_HOOKS)
+route: $(ROUTE)/final.def
+
+$(ROUTE)/inputs.sha256: $(CTS)/cts.odb FORCE
+	$(call stamp,$(CTS)/cts.odb $(ROUTE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
+$(ROUTE)/final.def: $(ROUTE)/inputs.sha256
+	@echo "routing"
+	@INPUT_DB=$(abspath $(CTS))/cts.odb STAGE_DIR=$(abspath $(ROUTE)) REPORT_DIR=$(abspath $(ROUTE)) \
+	    $(LAYOUT) flow/route.tcl > $(ROUTE)/route.log 2>&1 || { tail -20 $(ROUTE)/route.log; exit 1; }
+	@cat $(ROUTE)/timing.txt
+
+# GDS: the routed DEF with the cell layouts of the kit. The fakeram macros
+# ship no layout and stay empty cells.
+FINAL = $(BUILD)/final
+GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram.*
+gds: $(FINAL)/$(DESIGN).gds
+
+$(FINAL)/$(DESIGN).gds: $(ROUTE)/final.def flow/gds.py
+	@mkdir -p $(FINAL)
+	@echo "gds"
+	@klayout -zz -rd def_file=$(abspath $(ROUTE))/final.def -rd lef_files="$(LEF_FILES)" \
+	    -rd gds_files="$(GDS_FILES)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$(abspath $@) \
+	    -r flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	@tail -1 $(FINAL)/gds.log
+
+# Picture of the routed layout
+layout_picture: doc/layout.png
+
+doc/layout.png: $(ROUTE)/final.def flow/picture.tcl
+	@PICTURE_DEF=$(abspath $(ROUTE))/final.def PICTURE_FILE=$(abspath $(ROUTE))/final_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(ROUTE)/picture.log 2>&1 || { tail -10 $(ROUTE)/picture.log; exit 1; }
+	convert $(ROUTE)/final_full.png -resize 900x -colors 64 $@
+
 # Picture of the placed layout
 picture: doc/layout_placed.png
 
@@ -133,10 +190,64 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 	@touch $@
 
 # Landing check: the flow through placement with its checks, then equivalence
-ci: place equivalence
+ci:
+	scripts/ci_signoff.sh function
+	$(MAKE) place equivalence
 	@cat $(PLACE)/summary_func.txt
+	scripts/ci_signoff.sh early $(PLACE)/placed.def
+	FLOORPLAN_DEF=$(abspath $(PLACE))/placed.def $(LAYOUT) scripts/check_floorplan.tcl
+	LAYOUT_SHELL="$(LAYOUT)" scripts/check_floorplan_faults.sh $(PLACE)/placed.def $(BUILD)/floorplan_faults
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Project checks of the targets that sign-off does not measure
+include tools/checks.mk
+
+CHECKS = $(BUILD)/checks
+CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUTE))/final.spef
+# Prints a check's table from its log, or the log's end if it has none
+show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
+
+.PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_faults
+checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs
+
+check_gray_buses: $(ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@$(CHECK_DESIGN) $(LAYOUT) scripts/check_gray_buses.tcl > $(CHECKS)/gray_buses.log 2>&1; status=$$?; \
+	    $(call show_check,$(CHECKS)/gray_buses.log,^Gray pointer buses); exit $$status
+
+check_clock_trees: $(ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@$(CHECK_DESIGN) $(LAYOUT) scripts/check_clock_trees.tcl > $(CHECKS)/clock_trees.log 2>&1; status=$$?; \
+	    $(call show_check,$(CHECKS)/clock_trees.log,^Clock trees); exit $$status
+
+check_outline: $(ROUTE)/final.def
+	@python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(ROUTE)/final.def --lef $(LEF_FILES)
+
+check_scan_shift: $(ROUTE)/final.def
+	@SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/check_scan_shift.sh $(ROUTE)/final.v $(PLACE)/scan_chains.csv $(CHECKS)/scan_shift
+
+check_reset_outputs:
+	@SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/check_reset_outputs.sh $(CHECKS)/reset_outputs
+
+# Each check once on a fault case of tests/cases, where it must fail
+FAULTS = $(CHECKS)/faults
+check_faults: $(ROUTE)/final.def
+	@mkdir -p $(FAULTS)
+	scripts/expect_failure.sh $(FAULTS)/gray_bus_detour.log '^GRAY BUSES FAIL' \
+	    env CHECK_CASE=tests/cases/gray_bus_detour.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_gray_buses.tcl
+	scripts/expect_failure.sh $(FAULTS)/gray_bus_renamed.log '^buses found .* FAIL' \
+	    env CHECK_CASE=tests/cases/gray_bus_renamed.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_gray_buses.tcl
+	scripts/expect_failure.sh $(FAULTS)/clock_tree_slow_leaf.log '^host_lane4_clk .* FAIL' \
+	    env CHECK_CASE=tests/cases/clock_tree_slow_leaf.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_clock_trees.tcl
+	python3 tests/cases/outline_faults.py $(ROUTE)/final.def $(FAULTS)/outline.def
+	scripts/expect_failure.sh $(FAULTS)/outline.log '^OUTLINE FAIL' \
+	    python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(FAULTS)/outline.def --lef $(LEF_FILES)
+	python3 tests/cases/scan_chain_cut.py $(ROUTE)/final.v $(PLACE)/scan_chains.csv $(FAULTS)/scan_cut.v
+	SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/scan_shift.log 'SCAN SHIFT FAIL: 1 of 16 chains' \
+	    scripts/check_scan_shift.sh $(FAULTS)/scan_cut.v $(PLACE)/scan_chains.csv $(FAULTS)/scan_shift
+	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs.log 'RESET OUTPUTS FAIL: a control output' \
+	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs +stop_phy_clk

@@ -8,11 +8,11 @@ set_output_delay -clock scan_clk -max 4000 $chain_outputs
 set_output_delay -clock scan_clk -min 0 $chain_outputs
 
 # The functional ports carry nothing the shift uses, and the tester holds them
-# still. Their paths into and out of the scan flops are bounded at one scan
-# period, with no hold requirement.
+# still. They are timed against scan_clk with no outside delay, which one scan
+# period covers with room to spare.
 set held_inputs [get_ports {cmd_* host_lane*_data* host_lane*_valid host_lane*_first dram_lane*_data* dram_lane*_valid dram_lane*_first}]
-set_max_delay 10000 -ignore_clock_latency -from $held_inputs
-set_false_path -hold -from $held_inputs
+set_input_delay -clock scan_clk -max 0 $held_inputs
+set_input_delay -clock scan_clk -min 0 $held_inputs
 set held_outputs [get_ports res_*]
-set_max_delay 10000 -ignore_clock_latency -to $held_outputs
-set_false_path -hold -to $held_outputs
+set_output_delay -clock scan_clk -max 0 $held_outputs
+set_output_delay -clock scan_clk -min 0 $held_outputs

@@ -9,7 +9,9 @@ now part of the specification. A second round, after those fixes, found six
 more cases.
 
 Bench tests are named ``test=NAME``. Checks that need a layout name the stage
-that runs them. None of these tests or runs has been run yet.
+that runs them. Every bench run named here passes on the RTL of the first
+testbench landing (sign-off bench check, 35 of 35 items). The layout checks
+are listed with the stage that runs them and their state in the README.
 
 First round
 -----------
@@ -34,7 +36,7 @@ First round
        direction. After any reset, overrun or misaligned marker the router
        drops and counts bursts and descriptors until a REF passes with both
        fronts idle.
-     - ``test=status_poll``, ``test=resets_alone``
+     - ``test=traffic_skew0`` (a status poll between two streamed jobs), ``test=resets_alone``
    * - R2
      - After ``core_rst_n``, or a lane reset released through nine separate
        synchronizers, in back-to-back traffic, lane 5 restarts at word 0 of
@@ -48,7 +50,7 @@ First round
        starts at the next ``first`` (idle as in S1). Markers pair in order in
        four-word queues, and an unpaired marker forces resynchronization and
        is counted.
-     - ``test=traffic`` (skew 0, 1 and 2), ``test=resets_alone``
+     - ``test=traffic_skew0``, ``test=traffic_skew1``, ``test=traffic_skew2``, ``test=resets_alone``
    * - R3
      - The lane clocks stop between bursts. With the DRAM side idle and its
        write pointers at 2, ``core_rst_n`` clears the core read pointers, no
@@ -60,7 +62,7 @@ First round
        lane's in-reset indication falls. A lane write pointer is reset only
        by its own reset. The specification states the strobe edges the PHY
        gives during and after a lane reset.
-     - ``test=resets_alone`` (core reset with stopped lane clocks, then a
+     - ``test=stopped_lanes`` (core reset with stopped lane clocks, then a
        burst), ``test=resets_minimum``
    * - R4
      - With RL set too short, read A misses its slot. Its data then arrives
@@ -106,7 +108,7 @@ First round
      - RL in CK, ``res_valid[1:0]`` with one bit per CK, and a two-beat shift
        in the launch stage.
      - ``test=read_latency`` (both slots, even and odd RL),
-       ``test=status_poll``
+       ``test=traffic_skew0`` (a status poll between two streamed jobs)
    * - R8
      - An instruction burst takes eight core cycles to write into a 64-bit
        SRAM port, while bursts arrive every 2.5 ns and the lane buffers hold
@@ -234,7 +236,7 @@ Second round
      - serious
      - No write descriptor while MPR is enabled. At every REF with both
        fronts idle, a queue that is not empty is cleared and counted.
-     - ``test=mpr_write``
+     - ``test=traffic_skew1`` (an MPR write, then operand and instruction writes)
    * - S6
      - The result timing left out the PHY, so data missed the CAS slot at
        CL 24.

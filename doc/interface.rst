@@ -293,7 +293,9 @@ register keeps its value and the sticky flag ``rl_rejected`` is set.
 clears ``done``. It is refused, and sets the sticky flag ``start_refused``, if
 the sequencer is running or the half is marked bad.
 
-**Clear** (op 3) clears every sticky flag and every counter, on both clocks.
+**Clear** (op 3) clears every sticky flag and every counter on both clocks,
+``last_cycles`` and ``last_bursts`` included. It does not change the half bad
+marks or the result vectors' bad flags.
 
 **When a change takes effect.** The window map and RL are copied to the
 ``phy_clk`` side by a handshake, and the copy is applied only while no result
@@ -345,8 +347,13 @@ the 1024-bit vector. The vector's bad flag is set if any burst accumulated
 into it was poisoned, or if ``poison_weights`` or ``poison_operands`` is set,
 and cleared otherwise.
 
-**Stream bursts.** A stream burst that arrives while no LDW or MACD is
-waiting for one is dropped and counted in ``stream_dropped``. A poisoned
+**Stream bursts.** Stream bursts are taken back to back across instruction
+boundaries: an LDW or MACD followed by another LDW, MACD or STORE takes DRAM
+bursts every 2.5 ns without a gap (after a taken LOOP the sequencer needs
+about three cycles to fetch again, so no stream burst may arrive in that
+window). A stream burst that arrives while no LDW or MACD is waiting for one
+is dropped and counted in ``stream_dropped``. A stream burst that a reset
+cuts in half is closed as poisoned, so the vector it reaches is marked bad. A poisoned
 stream burst is still used: under MACD it marks the next stored vector bad,
 under LDW it sets ``poison_weights``.
 

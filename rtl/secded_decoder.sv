@@ -29,7 +29,7 @@ module secded_decoder (
   end
 
   assign data_error = |flip;
-  assign check_error = $onehot(syndrome);
+  assign check_error = syndrome != 8'd0 && (syndrome & (syndrome - 8'd1)) == 8'd0;
 
   always_ff @(posedge clk) begin
     data <= received_data ^ flip;

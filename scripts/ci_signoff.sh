@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
 # Sign-off steps of the landing check
-#   ci_signoff.sh function          lock, design and bench on the RTL
+#   ci_signoff.sh function          lock, design, bench and mutants on the RTL
 #   ci_signoff.sh early DATABASE    constraints and taps on a placed DEF or a netlist
 set -euo pipefail
 
 config=signoff/icefall_ndp.toml
-cores=${SIGNOFF_CORES:-4}
+cores=${SIGNOFF_CORES:-8}
 
 case "${1:-}" in
 function)
-    signoff run "$config" -j "$cores" --only lock,design,bench --out build/signoff/ci_function
+    signoff run "$config" -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_function
     ;;
 early)
     database=${2:?name the placed DEF or the synthesized netlist}

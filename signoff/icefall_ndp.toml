@@ -82,3 +82,45 @@ reason = "mirror hold registers, copied only after the synchronized request togg
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, held at 0 in operation and at 1 in shift"
+
+# Functional ports in shift: the tester holds them still, and the SDC times
+# them against scan_clk with no outside delay
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "host_lane*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "host_lane*_valid"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "host_lane*_first"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "dram_lane*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "dram_lane*_valid"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "dram_lane*_first"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.0]

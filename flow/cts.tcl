@@ -1,0 +1,145 @@
+# Clock trees and repair at both corners in both modes
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS)
+source $::env(FLOW_DIR)/scenes.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins off the tree
+# The tree builder would put the 16 macros on a tree of their own, clocked
+# well ahead of the flops around them. They are taken off here and hung on the
+# register tree below.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# Trees
+# Skew is capped below the specification's 80 ps to leave room for routing,
+# and the sink slew is held to keep the typical corner under 60 ps. SLVT
+# buffers take about 40 ps off the core and PHY insertion. Gates in the tree
+# are not copied, so that the netlist keeps one clock gate per enable.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew 50
+set clock_max_slew 60
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr root_only \
+    {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
+
+# SRAM clocks
+# Each macro clock pin joins the net that feeds the nearest leaf buffer of the
+# core tree, so the macro is clocked one buffer ahead of the flops around it.
+# The macro inputs need about 50 ps of hold, which that early edge gives
+# without delay cells. Gated branches are passed over, since the macros run on
+# every core edge.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc ungated_core_branch {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match *u_core_clock_mux* [$inst getName]]} {
+            return 1
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[dict exists $leaves [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    if {[ungated_core_branch [[$leaf findITerm A] getNet]]} {
+        dict set leaves [$leaf getName] [list $leaf {*}[$leaf getLocation]]
+    }
+}
+puts "sram clocks: [dict size $leaves] ungated leaf buffers on the core tree"
+
+foreach entry $srams {
+    lassign $entry sram original
+    set pin [$sram findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e18
+    dict for {name leaf} $leaves {
+        lassign $leaf inst x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    $pin connect $feed
+    puts [format "sram clock: %s on %s, the feed of %s, %.1f um away" [$sram getName] [$feed getName] \
+        [$nearest getName] [expr {$best / double($dbu)}]]
+    if {[llength [$original getITerms]] + [llength [$original getBTerms]] == 0} {
+        odb::dbNet_destroy $original
+    }
+}
+
+# Port budgets follow the tree
+# The budgets of the lane inputs count from the mean arrival at each lane's
+# registers, which exists only now, so the constraints are read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+foreach scene $scenes {
+    foreach side {max min} {
+        set worst [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+        if {$worst ne ""} {
+            puts [format "before repair: %s %s slack %.1f ps at %s" $scene $side [get_property $worst slack] \
+                [get_full_name [get_property $worst endpoint]]]
+        }
+    }
+}
+
+# Repair at both corners and in both modes
+set setup_margin_cts 20
+set hold_margin_cts 15
+repair_design
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin_cts
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $::env(STAGE_DIR)/cts.odb
+write_def $::env(STAGE_DIR)/cts.def
+
+set report_stage "clock tree, placement parasitics"
+source $::env(FLOW_DIR)/timing.tcl

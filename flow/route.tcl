@@ -1,0 +1,64 @@
+# Routing, filler cells and timing on extracted parasitics
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_HOOKS)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scenes.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set stage_dir $::env(STAGE_DIR)
+
+# Global route
+# M8 and M9 carry only the supply mesh, so signals stop at M7.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+# Repair on global routes
+set route_setup_margin 10
+set route_hold_margin 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# Antennas
+# The technology LEF carries no antenna rules, so this is a check that is
+# expected to find nothing.
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "antenna violations on global routes: $antennas"
+
+# Detailed route
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+puts "router markers after detailed route: [route_markers]"
+
+# Filler cells
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the M1 wires. Each threshold needs its own, since a gap takes the implant of
+# the cells beside it.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_db $stage_dir/final.odb
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+report_wire_length -summary
+
+# Extracted parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage_dir/final.spef
+read_spef $stage_dir/final.spef
+
+set report_stage "detailed route, extracted parasitics"
+source $::env(FLOW_DIR)/timing.tcl
