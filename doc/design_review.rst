@@ -115,8 +115,8 @@ First round
        5 ns. Operand loads during a MACO meet the same bank every cycle.
      - serious
      - The router never stalls a front and drops, with a count, what its
-       target cannot take. Instruction-window writes must be at least 10 ns
-       apart. A host operand write wins over a MACO read, and the MACO waits.
+       target cannot take. Instruction-window writes must be at least
+       11.25 ns apart (eight write cycles after the burst is collected). A host operand write wins over a MACO read, and the MACO waits.
      - ``test=spacing`` (instruction writes at the minimum spacing and
        closer, operand writes during a MACO)
    * - R9

@@ -104,14 +104,21 @@ reset           edge     minimum   while it is low
 ``dram_rst_n``  south    64 ns     at least 8 edges on every DRAM lane clock
 ==============  =======  ========  ===============================================
 
-After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY of that front must give
-at least 8 more edges on each of its lane clocks, with ``valid`` low, before
-the next burst. Two of these edges release the lane's reset synchronizer, and
-the rest let the core flush the lane buffer. The simplest way is for the PHY
-to run its strobes with ``valid`` low for 8 cycles right after the reset
-rises. The edges must come before the REF that the host issues after the
-reset, because the engine does not leave its resynchronization while a lane
-is still in reset.
+The lane clocks must give edges while their reset is low, because a lane
+buffer clears its write pointer on the third edge after the reset is
+asserted. After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY of that front
+must give at least 8 more edges on each of its lane clocks, with ``valid``
+low, before the next burst. Two of these edges release the lane's reset
+synchronizer, two more release the lane buffer's write side, and the rest
+write idle words while the core comes back in step. The simplest way is for
+the PHY to run its strobes with ``valid`` low for 8 cycles right after the
+reset rises. The edges must come before the REF that the host issues after
+the reset, because the engine does not leave its resynchronization while a
+lane is still in reset.
+
+After the last reset rises, the host waits at least 100 ns before that REF,
+so that every in-reset indication has crossed to the other clocks and the
+command decoder has the core's window map again.
 
 A reset discards the bursts and descriptors that are in flight and those that
 follow until the next REF. The interface document, section Resets, lists what
@@ -123,18 +130,22 @@ What the host must do
 The host's command stream must follow these rules. When one is broken, the
 engine drops what it cannot use and counts it in its status words.
 
-* Issue a REF after any reset, before any engine traffic.
+* Issue a REF after any reset, no earlier than 100 ns after the last reset
+  has risen and before any engine traffic.
 * Run with fixed BL8. Burst chop, write CRC and data bus inversion are not
   supported.
-* Keep instruction-window writes at least 10 ns apart, and configuration
-  writes at least 10 ns apart, measured at the lane ports.
+* Keep instruction-window writes at least 11.25 ns (nine ``phy_clk``
+  cycles) apart, and configuration writes likewise.
 * Wait 40 ns after the last lane word of a configuration burst before relying
   on a new window map or RL, and issue no result or status read between the
   configuration WR and the command that relies on it.
 * Set RL from 24 to 63 CK. RL is counted at the DDR4 pins and includes the
   PHY's four CK of command latency and two CK of result latency.
-* Issue at most one read every 4 CK, and at 24 MAC lanes space the stream
-  reads at least 3 ns (5 CK) apart.
+* Issue at most one read every 4 CK.
+* Stream bursts may run back to back, one every 2.5 ns, across instruction
+  boundaries. The exception is a taken LOOP, after which the sequencer needs
+  about three core cycles to fetch again. Leave one burst slot free (5 ns
+  from the previous stream burst) for the first stream burst after it.
 
 The configuration window starts at bank 15, row 0x3FFFF. The window and
 register details are in the interface document.
@@ -145,21 +156,23 @@ Pins
 =====  ==========================================================  ======
 edge   pins                                                        count
 =====  ==========================================================  ======
-north  host lanes 0 to 8 from about x 10 to 180 um, then           656
-       ``phy_clk``, ``cmd_*`` and ``res_*`` from about x 180 to
-       280 um, ``phy_rst_n``, ``host_rst_n``
-south  DRAM lanes 0 to 8, ``dram_rst_n``                           316
+north  ``host_rst_n`` at about x 5 um, host lanes 0 to 8 from      656
+       about x 10 to 180 um, then ``phy_rst_n``, ``phy_clk``,
+       ``cmd_*`` and ``res_*`` from about x 182 to 294 um
+south  ``dram_rst_n`` at about x 5 um, DRAM lanes 0 to 8 from      316
+       about x 10 to 294 um
 west   ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,      37
        ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, at
        mid height
 =====  ==========================================================  ======
 
-The flow places the pins and writes the pin order table as
-``pin_order.csv`` under ``build/icefall_ndp/``, with the edge, layer and
-position of every pin. The table is the reference for the PHY owners, and it
-changes only with a new pin placement. The rule behind it is that the lane
-groups follow each other in lane order along their edge, and within each lane
-group the clock pin is in the middle of that lane's data bits. The
+The flow places the pins in its floorplan stage and writes the pin order
+table as ``build/icefall_ndp/floorplan/pin_order.csv``, with the side, group,
+position in the group, layer and coordinates of every pin. The table is the
+reference for the PHY owners, and it changes only with a new pin placement.
+The rule behind it is that the lane groups follow each other in lane order
+along their edge, and within each lane group the clock pin is in the middle
+of that lane's data bits. The
 ``cmd_`` and ``res_`` pins lie between the host lanes and the east end of the
 north edge, close to the registers that capture and launch them.
 
@@ -179,8 +192,7 @@ its own grid may drop at most 3% up to this block.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views under ``build/icefall_ndp/``. None of
-them has been built yet, because the first synthesis has not run.
+The Makefile builds the hand-off views under ``build/icefall_ndp/``.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +202,7 @@ them has been built yet, because the first synthesis has not run.
      - status
    * - GDS
      - the routed block with the SRAM macros merged
-     - not built
+     - first routed run
    * - LEF
      - abstract with pins, blockages on M1 to M7 and the power mesh
      - not built
@@ -199,20 +211,20 @@ them has been built yet, because the first synthesis has not run.
      - not built
    * - netlist
      - routed Verilog netlist with the scan chains stitched
-     - not built
+     - first routed run
    * - SPEF
      - parasitics extracted from the routed block
-     - not built
+     - first routed run
    * - SDC
      - constraints for ``func`` and for ``shift``
-     - not written
+     - written
    * - pin order
      - ``pin_order.csv``, see Pins
-     - not built
+     - floorplan stage
    * - Gray-bus and latency figures
      - pointer datapath and skew from the routed design, burst-to-result
        latency from simulation
-     - not run
+     - run once, see the specification, section Status of the figures
 
 The Liberty model carries the port timing only. The crossings inside the
 block are closed in the block's own sign-off and need nothing from the chip

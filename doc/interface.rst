@@ -269,22 +269,43 @@ bits         field
 
 Other ops are ignored. A packet with an uncorrectable beat is not applied at
 all, and sets the sticky flag ``poison_config``. A packet that arrives while
-the previous one is still being applied (less than 10 ns after it) is dropped
-and counted in ``config_dropped``.
+the previous one is still being collected or applied is dropped and counted
+in ``config_dropped``. Configuration writes must therefore be at least
+11.25 ns (nine ``phy_clk`` cycles) apart at the command slots.
 
 Registers (op 1):
 
-=======  ==============  ============================================  ===================
-address  name            value                                         reset
-=======  ==============  ============================================  ===================
-0x00     ``win_config``  ``[31]`` enable, ``[27:24]`` bank, ``[17:0]``  0x8F03FFFF
-                         row
-0x01     ``win_instr``   as above                                      0
-0x02     ``win_operand`` as above                                      0
-0x03     ``win_result``  as above                                      0
-0x04     ``win_stream``  as above                                      0
-0x08     ``read_latency`` ``[5:0]`` RL in CK, 24 to 63                  24
-=======  ==============  ============================================  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - value
+     - reset
+   * - 0x00
+     - ``win_config``
+     - ``[31]`` enable, ``[27:24]`` bank, ``[17:0]`` row
+     - 0x8F03FFFF
+   * - 0x01
+     - ``win_instr``
+     - as above
+     - 0
+   * - 0x02
+     - ``win_operand``
+     - as above
+     - 0
+   * - 0x03
+     - ``win_result``
+     - as above
+     - 0
+   * - 0x04
+     - ``win_stream``
+     - as above
+     - 0
+   * - 0x08
+     - ``read_latency``
+     - ``[5:0]`` RL in CK, 24 to 63
+     - 24
 
 Other addresses are ignored. A ``read_latency`` below 24 is rejected: the
 register keeps its value and the sticky flag ``rl_rejected`` is set.
@@ -312,19 +333,19 @@ The instruction buffer holds two halves of 256 instructions of 64 bits.
 Instruction ``8*b[4:0] + i`` of half ``b[5]`` is beat i of an instruction
 window burst, as a 64-bit little-endian word (byte lane 0 = bits 7..0).
 
-===========  =====  ==============================================================
-opcode       name   action
-===========  =====  ==============================================================
-0x0          NOP    none
-0x1          LDW    take the next ``count`` stream bursts as weights: burst n fills
-                    weight rows ``(wbase + 2n)`` and ``(wbase + 2n + 1) mod 1024``
-0x2          MACD   multiply-accumulate the next ``count`` stream bursts
-0x3          MACO   multiply-accumulate ``count`` bursts from the operand buffer
-0x4          STORE  write the accumulators to result vector ``vector`` and clear them
-0x5          LOOP   jump back to ``target`` ``count`` times, then fall through
-0x6          FINISH set ``done`` and stop
-other               treated as NOP
-===========  =====  ==============================================================
+===========  ======  ==============================================================
+opcode       name    action
+===========  ======  ==============================================================
+0x0          NOP     none
+0x1          LDW     take the next ``count`` stream bursts as weights: burst n fills
+                     weight rows ``(wbase + 2n)`` and ``(wbase + 2n + 1) mod 1024``
+0x2          MACD    multiply-accumulate the next ``count`` stream bursts
+0x3          MACO    multiply-accumulate ``count`` bursts from the operand buffer
+0x4          STORE   write the accumulators to result vector ``vector`` and clear them
+0x5          LOOP    jump back to ``target`` ``count`` times, then fall through
+0x6          FINISH  set ``done`` and stop
+other                treated as NOP
+===========  ======  ==============================================================
 
 Fields: ``[63:60]`` opcode, ``[59:44]`` count, ``[41:32]`` wbase,
 ``[31:24]`` obase, ``[21:16]`` vector, ``[7:0]`` target. A count of 0 retires
@@ -363,7 +384,8 @@ written and sets ``poison_operands``. A host operand write wins over a MACO
 read of the operand buffer in the same cycle; the MACO waits.
 
 **Instruction writes.** An instruction burst takes eight core cycles to
-write, so instruction window writes must be at least 10 ns apart. A burst
+write after its second word has arrived, so instruction window writes must be
+at least 11.25 ns (nine ``phy_clk`` cycles) apart. A burst
 that arrives while the previous one is still being written is dropped and
 counted in ``instr_dropped``. A burst for the half that is running is dropped
 and counted the same way. A poisoned burst is not written and sets

@@ -104,9 +104,11 @@ SRAM clock pins are on the core register tree.
 
 Every functional clock passes through a ``clock_mux`` wrapper that selects
 ``scan_clk`` when ``test_mode`` is high. The instances are
-``u_core_clock_mux``, ``u_phy_clock_mux``, ``u_host_lane_clock_mux[0..8]`` and
-``u_dram_lane_clock_mux[0..8]``, and the tree of each clock starts at its
-mux output.
+``u_core_clock_mux``, ``u_phy_clock_mux``, ``g_host_lane[0..8].u_clock_mux``
+and ``g_dram_lane[0..8].u_clock_mux``, and the tree of each clock starts at
+its output. The kit has no two-input mux, so the wrapper is an inverter on
+``test_mode`` and an AND-OR cell (AO22x2). This is not a glitch-free switch,
+and it does not need to be one, because ``test_mode`` is static in both modes.
 
 Clock gates are used only through the ``clock_gate`` wrapper, an integrated
 clock gate whose test enable is tied to ``scan_en``. A gated register
@@ -147,16 +149,27 @@ Crossings
 
 Every FIFO carries an in-reset indication of each side, synchronized to the
 other. A side whose partner is in reset holds its port not ready. The write
-pointer of a FIFO is cleared only by the write side's own reset. The read
-side flushes, by loading its read pointer from the synchronized write
-pointer, while it is itself in reset, in the cycle it leaves reset, and while
-the write side's in-reset indication is high.
+pointer is cleared only by the write side's own reset, and not at once. The
+reset goes through a two-flop stage on the write clock, so the writer keeps
+writing for two more edges after its reset is asserted and clears its pointer
+at the third, at least two write cycles later. The in-reset indication is at
+the reader's first synchronizer stage within 0.6 ns, long before that, so the
+same reader edges always show the indication before the Gray pointer jumps
+to 0.
 
-The lane buffers follow the same rule with one difference. Their writer never
-waits and a stopped strobe gives no edges, so no flush may wait for a lane
-clock. The core side owns every lane buffer flush. It loads its read pointer
-from the synchronized write pointer when it leaves reset and when the lane's
-in-reset indication falls.
+The read side owns the flush. While it is itself in reset, and in the cycle
+it leaves reset, it loads its read pointer from the synchronized write
+pointer. While the write side's in-reset indication is high, it sets its read
+pointer to 0, the value the write pointer is held at, so a word written after
+the writer comes back is never skipped. The partner rule wins when both
+apply.
+
+The lane buffers follow the same rules. Their writer never waits, so the
+read pointer does not cross back to the lane clock, and each lane buffer has
+one Gray pointer bus instead of two. A lane buffer also loads its read pointer
+from the synchronized write pointer when it overruns. Note that a lane only
+clears its pointer when its strobe gives edges, which is why the lane resets
+need strobe edges while they are low (see "Minimum reset lengths").
 
 The two mirror handshakes (configuration copy and status copy) are reset on
 each side by that side's own reset and recover within one round trip after
@@ -179,30 +192,39 @@ section Resets. Inside the block it works as follows.
    * - ``core_rst_n``
      - sequencer, registers, counters, accumulators, router queues, aligner
        queues and every valid bit of the core pipelines. The SRAMs keep their
-       contents.
+       contents. ``result_late`` and ``late_results`` live on the ``phy_clk``
+       side and are not cleared.
      - The phy side of the descriptor and result-read FIFOs sees the core in
        reset and holds not ready, so new descriptors and result reads are
-       dropped. The launch stage flushes the return FIFO. The lane writers
-       carry on, and the core flushes their buffers on release.
+       dropped. The launch stage holds the return FIFO's read pointer at 0.
+       The lane writers carry on, and the core flushes their buffers on
+       release.
      - every lane word and descriptor that arrives during the reset, every
        burst in the core pipelines, and every result read due before the
        return path runs again (these are late)
    * - ``phy_rst_n``
-     - open-row table, MR3 state, read schedule, launch stage, the applied
-       window map and RL (back to their reset values until the next copy),
-       ``late_results`` and ``result_late``
+     - open-row table, MR3 state, pending result reads, launch schedule,
+       launch stage, the applied window map and RL (back to their reset
+       values until the next copy), ``late_results`` and ``result_late``
      - The router sees the decoder in reset and starts resynchronizing. The
        core side of the return FIFO holds not ready.
      - every scheduled result and status read. Commands are ignored while the
        reset is low, so the bursts of those commands arrive without
        descriptors and are dropped.
    * - ``host_rst_n``, ``dram_rst_n``
-     - write pointers and entries of that front's nine lane buffers
-     - The core flushes each lane buffer when its in-reset indication falls
-       and resynchronizes the front. The router drops that front's bursts and
-       all descriptors until the next REF with both fronts idle.
+     - write pointers of that front's nine lane buffers (the entries keep
+       their contents and are not read again)
+     - The core holds each lane's read pointer at 0 while its in-reset
+       indication is high, and the front resynchronizes. The router drops
+       that front's bursts and all descriptors until the next REF with both
+       fronts idle.
      - every burst of that front in flight, and the descriptors until the
        next REF
+
+The clear command reaches the ``phy_clk`` side as a toggle in the
+configuration copy. After a core or a phy reset the first copy only sets the
+reference for that toggle, because a core reset also resets the toggle and
+that is no clear command.
 
 In every case, no burst is paired with a command other than its own.
 Everything dropped is counted in the status words.
@@ -243,9 +265,13 @@ derivation (a) and the crossing bounds of section "Crossing constraints".
      - a mirror request already in flight completes its round trip
      - 8.05 ns
    * - ``host_rst_n``, ``dram_rst_n``
-     - a strobe edge comes while the lane's ``reset_sync`` output is low and
-       clears the write pointer
-     - first edge
+     - the lane's in-reset indication is visible in the core, so the core
+       holds the read pointer at 0
+     - 3.65 ns
+   * -
+     - three strobe edges with the lane's ``reset_sync`` output low. The
+       first two still write, and the third clears the write pointer.
+     - third edge
    * -
      - that pointer change is visible in the core
      - 2.65 ns after the edge
@@ -255,25 +281,64 @@ derivation (a) and the crossing bounds of section "Crossing constraints".
 
 The longest need is about 10 ns. One figure is used for all four resets so
 that the host and the PHY have a single rule, and 64 ns is more than six
-times that need. Note that the
-lane resets rely on the strobe edges. Without an edge in reset, the lane's
-write pointer would be cleared by the first edge after the release, and that
-jump of several Gray bits could reach the core together with the falling
-in-reset indication, so the core could flush to a wrong pointer.
+times that need. Note that the lane resets rely on the strobe edges. Without
+them the write pointer is cleared only by the third edge after the release,
+and the in-reset indication can fall in the core before that change arrives.
+The core would then read stale entries from pointer 0 and count an overrun.
 
 After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY must give at least 8
 more strobe edges on each lane of that front, with ``valid`` low, before the
-next burst. Two of them release the lane's ``reset_sync``. The in-reset
-indication then reaches the core within 2.65 ns (about two more lane
-cycles), and the core flushes the buffer. The remaining edges write words
-with ``valid`` low, which the core reads and discards as idle. Without these
-edges the first burst after the reset would be spent releasing the
-synchronizer, and its first words would be lost.
+next burst. Two of them release the lane's ``reset_sync`` and two more the
+write side's two-flop stage, so the first word after the reset is written at
+the fifth edge, into entry 0. The in-reset indication falls in the core
+within 2.65 ns of the second edge, before that first write. The remaining
+edges write words with ``valid`` low, which the core reads and discards as
+idle. Without these edges the first burst after the reset would be spent
+releasing the synchronizers, and its first words would be lost.
 
 In practice the PHY gives these edges right after the reset, and they must
 come before the REF that the host issues after it. Until a lane has seen
 them its in-reset indication stays high, the router keeps dropping, and a REF
 in that time does not end the resynchronization.
+
+After the resets
+~~~~~~~~~~~~~~~~
+
+After the last reset rises, the host waits at least 100 ns before the REF
+that ends the resynchronization (interface document, section Resets). The
+table lists what must finish first, counted from the reset input with the
+1.0 ns reset distribution.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - must finish before the REF
+     - time
+   * - ``core_rst_n``
+     - released after two core edges, and the core's in-reset indication
+       gone in ``phy_clk``
+     - 6.15 ns
+   * -
+     - the mirror sends a copy of the core's registers, and the decoder
+       applies it (derivation (f))
+     - 18.0 ns
+   * - ``phy_rst_n``
+     - released after two ``phy_clk`` edges, the descriptor FIFO's write
+       side two edges later, and the decoder's in-reset indication gone in
+       the core
+     - 6.15 ns
+   * -
+     - a copy lands within a round trip and delivery (12.45 ns) of the
+       release, and the decoder applies it two edges later
+     - 18.45 ns
+   * - ``host_rst_n``, ``dram_rst_n``
+     - the 8 strobe edges, the in-reset indication gone in the core and the
+       front out of resynchronization (its lanes were idle throughout)
+     - 10 ns
+
+The longest need is about 19 ns, and 100 ns is five times that. As with the
+reset length, one round figure serves every reset.
 
 Pairing and resynchronization
 -----------------------------
@@ -308,21 +373,39 @@ cleared and counted in ``ref_mismatches``, which catches any slip that no
 other check saw (an MPR write, for example, if a descriptor were ever pushed
 for one).
 
-A front resynchronizes after a core reset, while a lane is in reset, after an
-overrun and after an unpaired marker. It discards every word until all nine
-lanes have read no valid word for 8 core cycles together, which happens only
-in a gap between bursts, and each lane then starts at its next word with
-``first``. Idle is measured in core cycles, because a stopped strobe writes
-no idle words at all. A front is idle when every lane has been idle for those
-8 core cycles and the aligner and decoder are empty.
+The decoder takes the two command slots of a cycle in order, so slot 1 sees
+the open rows and the MR3 state as slot 0 leaves them. An ACT, PRE or MRS in
+slot 0 therefore applies to slot 1 of the same cycle. At most one WR, RD or
+REF a cycle is decoded. If both slots carry one, which DDR4 timing forbids,
+slot 0 is decoded and slot 1 is dropped. A descriptor that is dropped there,
+or that finds the descriptor FIFO not ready, is not counted by the decoder.
+The router notices the gap when a burst finds no descriptor, but bursts in
+between may be paired with the wrong command. The FIFO is not ready only
+while the core is in reset or the decoder is leaving reset, when the router
+is resynchronizing anyway.
+
+A front resynchronizes when any of its lanes is in reset, after an overrun,
+after an unpaired marker and after a core reset. A lane overruns when its
+synchronized write pointer is 5 to 7 entries ahead of its read pointer.
+Resynchronization is front-wide, so all nine lanes discard their words. They
+start again once all nine have read no valid word for 8 core cycles together,
+which happens only in a gap between bursts, and each lane then starts at its
+next word with ``first``. Idle is measured in core cycles, because a stopped
+strobe writes no idle words at all. A front is idle for the router's REF
+check when every lane has been idle for those 8 core cycles and the aligner
+and decoders are empty.
 
 The aligner keeps a queue of four valid words a lane. It emits one 288-bit
-word when every lane has a head word, and the heads must agree on ``first``.
-The port skew of two lane cycles plus the spread of the lane synchronizers
-needs about 2.8 words of deskew, so four words are enough. A lane whose head
-is ``first`` while another's is not, or that waits more than 6 core cycles
-for its partners, has an unpaired marker. The front counts it, flushes its
-queues and resynchronizes.
+word when every lane has a head word and the heads agree on ``first``. The
+port skew of two lane cycles plus the spread of the lane synchronizers needs
+about 2.8 words of deskew, so four words are enough. The aligner reports an
+unpaired marker in three cases:
+
+* the heads are all present and disagree on ``first``,
+* a lane pushes a word into a full queue, or
+* for 7 cycles some queues hold a word and others are empty.
+
+The front then counts the marker, empties its queues and resynchronizes.
 
 Units
 -----
@@ -344,12 +427,12 @@ used by the flow's queries.
    * - ``u_command_decoder``
      - ``command_decoder``
      - ``phy_clk``
-     - command capture, open rows, MR3, window match, descriptors, read
-       schedule
+     - command capture, open rows, MR3, window match, descriptors, pending
+       result reads (16 entries)
    * - ``u_descriptor_fifo``
      - ``async_fifo``
      - ``phy_clk`` to ``core_clk``
-     - 12-bit descriptors
+     - 12-bit descriptors, eight entries
    * - ``u_result_read_fifo``
      - ``async_fifo``
      - ``phy_clk`` to ``core_clk``
@@ -365,8 +448,8 @@ used by the flow's queries.
    * - ``u_return_path``
      - ``return_path``
      - ``core_clk``, ``phy_clk``
-     - result macro read, eight ``secded_encoder``, return FIFO, launch
-       stage, status encoding
+     - result macro read, eight ``secded_encoder``, return FIFO (four
+       entries), launch schedule (16 entries), launch stage, status encoding
    * - ``u_burst_router``
      - ``burst_router``
      - ``core_clk``
@@ -374,7 +457,7 @@ used by the flow's queries.
    * - ``u_config_registers``
      - ``config_registers``
      - ``core_clk``
-     - packet parser, registers, start and clear
+     - 512-bit packet buffer (gated), parser, registers, start and clear
    * - ``u_sequencer``
      - ``sequencer``
      - ``core_clk``
@@ -382,7 +465,8 @@ used by the flow's queries.
    * - ``u_instruction_buffer``
      - ``instruction_buffer``
      - ``core_clk``
-     - two ``sram_256x64``, one per half
+     - 512-bit burst buffer (gated) and writer, two ``sram_256x64``, one
+       per half
    * - ``u_weight_buffer``
      - ``weight_buffer``
      - ``core_clk``
@@ -394,7 +478,7 @@ used by the flow's queries.
    * - ``u_mac_array``
      - ``mac_array``
      - ``core_clk``
-     - ``LANES`` INT8 multipliers (24 to 32, default 32), 32 INT32
+     - ``LANES`` INT8 multipliers (32, see "Throughput"), 32 INT32
        accumulators
    * - ``u_result_buffer``
      - ``result_buffer``
@@ -418,7 +502,7 @@ Every kit cell is behind a wrapper, so the rest of the RTL is portable.
      - contents
    * - ``clock_mux``
      - ``clk_func``, ``clk_scan``, ``test_mode``, ``clk_out``
-     - clock multiplexer
+     - INVx2_ASAP7_75t_R and AO22x2_ASAP7_75t_R, for a static ``test_mode``
    * - ``clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gclk``
      - ICGx2_ASAP7_75t_R, ``test_enable`` on its SE pin
@@ -476,17 +560,21 @@ port                     dir  meaning
 
 A lane buffer has four entries of 34 bits (``first``, ``valid``, 32 data
 bits), written at every lane clock edge, and a 3-bit Gray write pointer
-through a ``sync_cell``. An overrun is seen on the core side, when the
-synchronized write pointer is more than four entries ahead of the read
-pointer. There is no register between the synchronized pointer and the entry
-select, because derivation (b) has no room for one. Words of one burst leave
-the front as the ``first`` word and then the second word, never interleaved
-with another burst. The decode takes two core cycles.
+through a ``sync_cell``. The core side reads one entry a cycle whenever the
+synchronized write pointer is ahead, and an overrun is seen there, when it is
+5 to 7 entries ahead. There is no register between the synchronized pointer
+and the entry select, because derivation (b) has no room for one. The entry
+read at a core edge leaves the front three core cycles later, after the
+aligner, the syndrome stage and the correction stage. Words of one burst
+leave the front as the ``first`` word and then the second word, never
+interleaved with another burst.
 
 Crossing FIFOs and mirrors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All three FIFOs are instances of one ``async_fifo``. Its ports are
+The descriptor and result-read FIFOs are instances of ``async_fifo``, and
+the return FIFO is built into the return path with the same pointer and flush
+rules (see "Result path"). The ports of ``async_fifo`` are
 ``write_clk``, ``write_rst_n``, ``write_valid``, ``write_ready``,
 ``write_data``, ``write_partner_in_reset`` on the write side and
 ``read_clk``, ``read_rst_n``, ``read_valid``, ``read_ready``, ``read_data``,
@@ -497,7 +585,7 @@ wider than the address.
 ==============  =================  =====  ===========  ===========================================
 FIFO            direction          width  depth        entry
 ==============  =================  =====  ===========  ===========================================
-descriptor      ``phy_clk`` to     12     at least 4   ``{kind[1:0], target[2:0], index[6:0]}``
+descriptor      ``phy_clk`` to     12     8            ``{kind[1:0], target[2:0], index[6:0]}``
                 ``core_clk``
 result-read     ``phy_clk`` to     15     4            ``{tag[7:0], vector[5:0], half}``
                 ``core_clk``
@@ -505,10 +593,12 @@ return          ``core_clk`` to    584    4            tag and eight 72-bit code
                 ``phy_clk``
 ==============  =================  =====  ===========  ===========================================
 
-The descriptor FIFO must hold what the decoder pushes during one pointer round
-trip (about 7 ns). At DDR4 command spacing that is at most three descriptors,
-so four entries are enough. A descriptor that finds the FIFO not ready is
-dropped and counted, because the decoder cannot stall.
+The router takes a descriptor every core cycle, so the descriptor FIFO only
+has to cover one pointer round trip (about 7 ns, six ``phy_clk`` cycles).
+Eight entries hold a descriptor in every ``phy_clk`` cycle for that long,
+which is more than DDR4 command spacing allows. The decoder cannot stall, so
+it also writes the result-read FIFO whether or not it is ready. A request
+that finds it full or the core in reset is lost, and its read is late.
 
 ================  ========================================================
 descriptor field  values
@@ -525,9 +615,14 @@ register whenever the handshake is idle and toggles a request through a
 ``sync_cell``. The destination copies the hold register when it sees the
 toggle and toggles an acknowledge back. The ports are ``source_clk``,
 ``source_rst_n``, ``source_data``, ``destination_clk``,
-``destination_rst_n``, ``destination_data`` and ``destination_update``. The
-decoder applies the copied map and RL only while no result or status read is
-scheduled or being launched.
+``destination_rst_n``, ``destination_data`` and ``destination_update``. A
+change on the source side is in the destination register within about
+12.5 ns (derivation (f)).
+
+The decoder applies the copied map and RL only when a fresh copy has landed
+and no RD is being decoded, no result or status read is scheduled and nothing
+is launching. Reads already in flight therefore keep the launch edge they
+were given.
 
 Result path
 ~~~~~~~~~~~
@@ -535,26 +630,36 @@ Result path
 The decoder tells the return path about every result and status read it
 schedules, one a cycle.
 
-=============================  =============================================
-signal                         meaning
-=============================  =============================================
-``read_scheduled_valid``       a read is scheduled this cycle
-``read_scheduled_status``      1 status read, 0 result read
-``read_scheduled_index[6:0]``  result burst index, or status location
-``read_scheduled_cycle[6:0]``  launch cycle, modulo 128, of the phy cycle
-                               counter
-``read_scheduled_half``        launch starts on beats 2 and 3
-=============================  =============================================
+==================================  =============================================
+signal                              meaning
+==================================  =============================================
+``read_scheduled_valid``            a read is scheduled this cycle
+``read_scheduled_status``           1 status read, 0 result read
+``read_scheduled_cycle[6:0]``       launch cycle, modulo 128, in the numbering
+                                    of ``edge_count``
+``read_scheduled_half``             launch starts on beats 2 and 3
+``read_scheduled_location[1:0]``    status location (BA of the RD)
+``edge_count[6:0]``                 number of the ``phy_clk`` edge that ends the
+                                    current cycle
+``launch_busy``                     (to the decoder) a read is scheduled or a
+                                    burst is being launched
+==================================  =============================================
 
 The launch is never more than 29 cycles ahead (RL 63 in slot 1), so a 7-bit
-cycle number and the half make a tag that no two reads in flight share.
+cycle number and the half make a tag that no two reads in flight share. The
+result burst index does not go to the launch stage. A result read is held in
+the decoder's pending queue and written into the result-read FIFO as
+``{tag, vector, half}`` eight ``phy_clk`` cycles before its launch edge. At
+RL 24 and 25 that is E1, so it is written at once without entering the
+queue.
 
-The result buffer read port is driven straight from the result-read FIFO.
+The result-read FIFO's read side drives the result buffer read port directly,
+whenever the return FIFO has a free entry.
 
 =====================  ===  ===================================================
 signal                 dir  meaning
 =====================  ===  ===================================================
-``read_valid``         in   a result read, from the FIFO's ``read_valid``
+``read_valid``         in   a result read accepted by the return path
 ``read_vector[5:0]``   in   result vector
 ``read_half``          in   0 macros 0 and 1 (accumulators 0 to 15), 1 macros
                             2 and 3
@@ -562,7 +667,34 @@ signal                 dir  meaning
 =====================  ===  ===================================================
 
 Macro m holds accumulators 8m to 8m+7 of every vector. A read wins over a
-store, which waits in the store register.
+store, which waits in the store register. The return FIFO entry takes its tag
+and write pointer with the macro read and its eight code words one core cycle
+later (derivation (c) shows why this is safe).
+
+The launch stage walks the launch schedule in order. At the
+launch cycle of a result read it starts the burst if the head of the return
+FIFO carries the read's tag. A head whose launch cycle has already passed is
+dropped. The pending queue and the launch schedule are both 16 deep, and at
+most 15 reads are in flight (derivation (c)).
+
+A read is late in three cases, and each sets ``result_late`` and counts in
+``late_results``:
+
+* its entry has not reached the launch stage by its launch edge,
+* its first CK slot is still taken by an earlier burst (reads closer than
+  4 CK), in which case it is not started, or
+* its request was lost (pending queue full, or result-read FIFO full or in
+  reset).
+
+A status read whose first slot is taken is skipped and not counted. A status
+read is encoded from the ``phy_clk`` status copy at its launch, word by word,
+so a copy that lands in the middle of the burst can mix the words of two
+copies. Each word is consistent on its own, because the copy replaces all
+seven words at one edge.
+
+The launch register is the last register before ``res_data`` and
+``res_valid``. Its data bits load every cycle, with don't-care data while
+``res_valid`` is low, and only ``res_valid`` waits for the due and tag checks.
 
 SEC-DED code
 ------------
@@ -616,16 +748,64 @@ and the start and clear commands are in section Configuration packets, the
 instruction set in section Instructions, and the status words in section
 Status. This section gives the reasons for their timing rules.
 
-An instruction burst is written into a 64-bit SRAM port, one beat a core
-cycle, so it takes eight core cycles. Bursts can arrive every 2.5 ns and the
-lane buffers hold only 5 ns, so the router cannot wait for the writer. It
-drops a burst that its target cannot take and counts it. The path through the
-front varies by at most 1.65 ns with the pointer path and the synchronizer
-phase, and the router sees bursts only on core edges. Two instruction writes
-10 ns apart at the port therefore reach the router at least 8.35 ns, or nine
-core cycles, apart, and the writer has its eight cycles. The configuration
-parser applies its eight words one a cycle in the same way, so configuration
-writes also need 10 ns.
+Configuration and instruction bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers and the instruction buffer each collect a whole
+burst into a 512-bit buffer, clock-gated because it loads twice a burst.
+Once the second word is in and neither word was poisoned, the parser applies
+the eight commands one a core cycle, or the writer writes the eight
+instructions into the 64-bit SRAM port of their half, one a core cycle. A
+poisoned burst is not applied or written at all.
+
+Bursts can arrive every 2.5 ns and the lane buffers hold only 5 ns, so the
+router cannot wait for a writer. A burst whose first word comes while the
+previous one is still being collected, applied or written is dropped and
+counted. The writer is therefore busy from the first word until eight cycles
+after the second. The path through the front varies by at most 1.65 ns with the
+pointer path and the synchronizer phase, and the router sees words only on
+core edges. For two writes S apart at the port, the first word of the later
+burst therefore reaches the writer at least S - 1.25 - 1.65 ns after the
+second word of the earlier one, and it must be at least nine core cycles
+later. That holds for S of 11.25 ns (nine ``phy_clk`` cycles), which leaves
+8.35 ns. At 10 ns it leaves 7.1 ns, and at some lane-to-core phases the
+later burst lands in the eighth write cycle and is dropped. The rule is
+therefore 11.25 ns for both kinds of write, one ``phy_clk`` cycle more than
+the plan's 10 ns, which counted the eight write cycles alone.
+
+A burst that a resynchronization cuts off after its first word is closed by
+the router with a synthetic second word marked poisoned, so no consumer waits
+for the rest. A MACD burst then marks its vector bad, an LDW burst sets
+``poison_weights``, an operand burst sets ``poison_operands``, and a
+configuration or instruction burst counts as poisoned.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer fetches from the running half into a four-entry queue, so an
+instruction can issue in the cycle after the one before it retires. LDW and
+MACD retire when the first word of their last burst is taken, so the next
+instruction is ready for the burst after it and stream bursts can run back to
+back across instructions. A taken LOOP flushes the queue and costs about
+three cycles of refetch, so no stream burst may arrive in that time. The
+program counter wraps modulo 256 if the program has no FINISH, and the loop
+counter is cleared at every start.
+
+STORE hands a token to the MAC array. The token rides with the second word of
+the last burst accepted before the STORE, or goes alone when no word is
+owed, so it copies and clears the accumulators exactly between the bursts of
+the instructions before and after it. STORE issues only when no token is
+pending or in flight and the store register is empty. FINISH waits until the
+token, the store register and any open burst have cleared, so ``done``
+means that every result is in the result macros.
+
+``last_cycles`` counts from issue to retirement, both cycles included, so a
+MACO of 512 bursts at full rate gives 1,024. The clear command zeroes
+``last_cycles`` and ``last_bursts``, but not the vector bad flags or the half
+bad marks.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
 
 A host operand write wins over a MACO read of the operand buffer, because a
 front cannot be stalled, and the MACO waits. A result read wins over a store,
@@ -638,7 +818,7 @@ A status read is an RD with MPR enabled on page 3. The decoder schedules it
 like a result read, and the launch stage encodes the requested status words
 from the ``phy_clk`` copy. The DRAM also answers the MPR read with a burst on
 the DRAM side. That burst has its own read descriptor and the router drops
-it. A core field reaches the status copy within about 15 ns, inside the
+it. A core field reaches the status copy within about 12.5 ns, inside the
 40 ns that the interface document allows (derivation (f)).
 
 Read latency
@@ -767,13 +947,13 @@ core insertion (at most 0.35 ns) only shifts the core edges, whose phase to
      - 8.20
      - + 2 x 1.25 + 0.05
    * - launch register could load
-     - 11.95
-     - 9.45
-     - next phy edge, so ready for E0 + 8 (10.00)
+     - 11.25
+     - 8.75
+     - next phy edge, E0 + 7
    * - launch edge E0 + 9
      - 13.75
      - 11.25
-     - one full ``phy_clk`` cycle spare
+     - two ``phy_clk`` cycles spare
    * - first beat on DQ
      - 15.00
      - 12.50
@@ -787,26 +967,39 @@ one core cycle after the pointer and its path is bounded at 1.0 ns, so it is
 in place 2.0 ns after the pointer edge. The address path from the result-read
 entry to the macro pins is a FIFO word path with the same 1.0 ns bound.
 
-The decode was shortened from two ``phy_clk`` cycles to one to reach this
-spare. The macro access (0.22 ns) and the encoders must fit one core cycle,
-and that figure rests on the typical-only SRAM model, so it is an estimate
-until the slow corner closes with it.
+The macro access (0.22 ns) and the encoders must fit one core cycle, and that
+figure rests on the typical-only SRAM model, so it is an estimate until the
+slow corner closes with it.
 
-A result read is pushed toward the core at cycle ``max(E1, launch - 8)``.
-A read at any RL therefore sees the same core-side timeline as at RL 24, and
-the extra latency waits in the decoder's schedule. An entry of the return FIFO
-is taken no earlier than eight ``phy_clk`` cycles before its launch and freed
-at the launch. DDR4 allows one read every 4 CK, which is two ``phy_clk``
-cycles, so at most four reads hold entries at once and four entries are
-enough. Every read is held between its capture and its launch, up to 29
-cycles at RL 63, so the decoder's schedule and the launch schedule together
-must hold up to 15 reads.
+A result read is written into the result-read FIFO eight ``phy_clk`` cycles
+before its launch edge. A read at any RL therefore sees the same core-side
+timeline as at RL 24, and the extra latency waits in the decoder's pending
+queue. Every read is held between its capture and its launch, up to 29 cycles
+at RL 63. DDR4 allows one read every 4 CK, which is two ``phy_clk`` cycles, so
+at most 15 reads are in flight, and the pending queue and the launch schedule
+have 16 entries each.
 
-A result read whose entry has not reached the launch stage by its launch edge
-drives no ``res_valid`` for its beats. It sets ``result_late`` and counts in
-``late_results``, and its entry is dropped when it arrives, because its tag
-is no longer the one due. With RL 24 or more and one read every 4 CK this
-happens only when a reset intervenes.
+A continuous stream of result reads 4 CK apart is bound by the return FIFO,
+which has four entries. An entry is taken at the macro read and freed at the
+edge after its launch edge (L + 1), when the launch stage moves on to the
+burst's second cycle. Read n + 4 launches at L + 8 and needs read n's entry.
+
+=====================================================  ===========
+step                                                   after L + 1
+=====================================================  ===========
+freed read pointer visible in the core                 2.80
+macro read of read n + 4, return pointer advances      3.80
+return pointer visible in ``phy_clk``                  6.95
+launch register could load, L + 7                      7.50
+launch edge of read n + 4, L + 8                       8.75
+=====================================================  ===========
+
+The stream therefore has one ``phy_clk`` cycle to spare, against two for a
+single read. Its request was written into the result-read FIFO at L, so it
+is waiting in the core well before the entry frees.
+
+With RL 24 or more and one read every 4 CK no read is late unless a reset
+intervenes.
 
 (d) Burst-to-result latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,48 +1016,59 @@ stage                                        this count  three-cycle
 ===========================================  ==========  ===========
 lane capture                                 1.10        1.10
 pointer synchronization                      2.65        3.60
-buffer read                                  1.00        1.00
+buffer read into the aligner                 1.00        1.00
 alignment                                    1.00        1.00
 SEC-DED, two stages                          2.00        2.00
 router and MAC operand register              1.00        1.00
 multiply, two stages                         2.00        2.00
-accumulate                                   1.00        1.00
-store token into the store register          1.00        1.00
+accumulate and load the store register       1.00        1.00
 macro write                                  1.00        1.00
-total at 32 lanes                            13.75       14.70
-one more MAC cycle at 24 lanes               1.00        1.00
-total at 24 lanes                            14.75       15.70
+total                                        12.75       13.70
 limit                                        16.00       16.00
 ===========================================  ==========  ===========
 
-The router's output register doubles as the MAC operand register. The store
-register costs one cycle, and it keeps the accumulators free while a result
-read holds the macros. The latency script measures the figure in simulation
-over the lane-to-core phases.
+The router's output register doubles as the MAC operand register. The STORE
+token travels with the last word, so the store register loads the sums in the
+same cycle in which the accumulators would take them, and it keeps the
+accumulators free while a result read holds the macros.
+
+The latency script measures 10.99 ns, the worst over 25 lane-to-core phases.
+It counts in RTL simulation from the strobe edge that captures the last word
+to the edge that writes the macros, so it has no pin delay, tree insertion or
+pointer path. The same count from the strobe edge gives 2.05 ns of
+synchronization and nine core cycles, 11.05 ns, so the measurement agrees
+with the derivation.
 
 (e) Throughput
 ~~~~~~~~~~~~~~
 
 The measured instruction is a MACO of 512 bursts from the operand buffer,
 four passes over its 128 bursts. Each core cycle reads one 256-bit operand row
-and one 256-bit weight row, and a burst needs two of each.
+and one 256-bit weight row, and a burst needs two of each. The MACO reads its
+first rows in its issue cycle.
 
 =====================================  ===========================
 item                                   value
 =====================================  ===========================
 rows read                              1,024 operand, 1,024 weight
-cycles from issue to retirement        1,024 + F
+``last_cycles``, issue to retirement   1,024 + F
 cycles a burst                         2.0 + F / 512
-limit                                  2.1 at 32 lanes, F at most 51
+limit                                  2.1, F at most 51
 =====================================  ===========================
 
-F is the pipeline fill from issue to the first row read, a few cycles, plus
-any cycle in which a host operand write takes the bank. Consecutive weight
-rows lie in consecutive banks, so weight reads never meet. The workload run
-reports the figure as ``FIGURE burst_cycles``. At 24 lanes a burst takes three
-cycles, and the host spaces its stream reads to 3 ns. At 32 lanes the DRAM
-stream runs at the full lane rate, one burst every 2.5 ns, which a MACD takes
-in 2.0 ns.
+F counts the cycles in which no row is read, because a host operand write
+takes the bank or a stream burst is still open. Consecutive weight rows lie in
+consecutive banks, so weight reads never meet. The workload run reports the
+figure as ``FIGURE burst_cycles``. The DRAM stream runs at the full lane rate,
+one burst every 2.5 ns, which a MACD takes in 2.0 ns.
+
+The MAC has 32 lanes (``LANES = 32``), the most the requirements allow. Below
+32 lanes a burst no longer splits into two 32-byte words that line up with
+the 32 accumulators, so the MAC needs a word queue and a step register, and
+these cost more than the multipliers saved. A trial synthesis at 24 lanes
+was larger (72,943 cells against 67,156), its latency was about 1 ns longer
+and a burst took three cycles (see the run record "Sizing: the MAC lane
+count"). The RTL keeps the parameter, but only 32 is verified.
 
 (f) When a configuration change takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -881,19 +1085,26 @@ parser applies eight words, one a cycle        9.00       17.75
 mirror finishes a copy already under way       8.05       25.80
 new request visible in ``phy_clk``             3.15       28.95
 destination copies the hold register           1.25       30.20
-applied at the next edge                       1.25       31.45
-first command decoded with it                  1.25       32.70
+decoder marks the copy fresh                   1.25       31.45
+applied at the next edge                       1.25       32.70
+one more cycle if an RD is being decoded       1.25       33.95
 =============================================  =========  ========
 
-The mirror round trip of 8.05 ns is the request into ``phy_clk`` (3.15), the
-destination's capture edge (1.25), the acknowledge into the core (2.65) and
-the source's next edge (1.0). A read issued before the configuration WR does
-not hold the change back. Even at RL 63 its last beat is launched no later
-than 41.25 ns after the WR, while the configuration burst's last word reaches
-the port no sooner than CWL plus four CK (12.5 ns) after the WR, so the read
-is gone 28.75 ns after that word, before the copy arrives. The status copy follows the same
-mirror, so a core field reaches it within about 15 ns, well inside the
-40 ns the interface document allows.
+A command captured at or after the edge that applies the copy is decoded with
+it, so the promise holds with about 6 ns to spare. The mirror round trip of
+8.05 ns is the request into ``phy_clk`` (3.15), the destination's capture
+edge (1.25), the acknowledge into the core (2.65) and the source's next edge
+(1.0). A change on the source side is therefore in the destination register
+within 12.45 ns, and the status copy, which uses the same mirror, is no
+slower.
+
+DDR4 allows an RD at most every other ``phy_clk`` cycle, so an RD in decode
+holds the copy back by one cycle at most. A result or status read issued
+before the configuration WR does not hold it back either. Even at RL 63 its
+last beat is launched no later than 41.25 ns after the WR, while the
+configuration burst's last word reaches the port no sooner than CWL plus four
+CK (12.5 ns) after the WR, so the read is gone 28.75 ns after that word,
+before the copy arrives.
 
 Crossing constraints
 --------------------
@@ -915,7 +1126,9 @@ insertion because the derivations count from the register clock pins.
      - bound
      - reason
    * - Gray pointers
-     - 18 lane write pointers, two pointers on each of the three FIFOs
+     - 24 buses: the 18 lane write pointers (the lane read pointers do not
+       cross back), and the write and read pointers of the descriptor,
+       result-read and return FIFOs
      - 0.6 ns, and 0.1 ns bit-to-bit skew
      - derivations (b) and (c)
    * - FIFO entries
@@ -943,8 +1156,9 @@ insertion because the derivations count from the register clock pins.
      - keeps the reset distribution inside the times of the reset table
 
 The pointer bit-to-bit skew is kept under 0.1 ns by placing each bus's source
-register and first synchronizer stage together. In ``shift`` only
-``scan_clk`` exists and no crossing is constrained.
+register and first synchronizer stage together. The Gray-bus check finds
+exactly these 24 buses on the routed design and checks both figures. In
+``shift`` only ``scan_clk`` exists and no crossing is constrained.
 
 Ports
 ~~~~~
@@ -966,9 +1180,9 @@ routed design.
 Die and outline
 ---------------
 
-The macro area comes from the macro sizes in the kit's LEF. The cell area is
-an early estimate, pending the first synthesis, and the outline will be
-recomputed from that synthesis and frozen with the RTL.
+The macro area comes from the macro sizes in the kit's LEF. The cell area
+below is the estimate made before synthesis, and the outline was recomputed
+from the synthesized area.
 
 .. list-table::
    :header-rows: 1
@@ -1010,8 +1224,11 @@ recomputed from that synthesis and frozen with the RTL.
      -
      - 58,257
 
-At 1.4:1 that is a core of about 286 x 204 um. The first floorplan uses
-285 x 202 um (57,570 um2), 52.6% at the estimate.
+At 1.4:1 that is a core of about 286 x 204 um. Synthesis gave about 18,000
+flops instead of 15,000, because every lane buffer, aligner queue, FIFO entry
+and the store register are flops. Sized from the synthesized area at 52%, the
+first floorplan uses a die of 304.29 x 218.70 um with a core of
+299.97 x 214.38 um (run record "First placement").
 
 The pins need about 656 places on the north edge (nine host lanes of 35 pins,
 48 command pins, 290 result pins and three clock and reset pins), 316 on the
@@ -1090,9 +1307,10 @@ on the typical-only SRAM model and is an estimate.
 Status of the figures
 ---------------------
 
-No synthesis, placement or simulation has run yet. Every time in the budgets
-above is a derivation from the stated bounds, not a measurement. The cell
-counts and cell area are an early estimate until the first synthesis. The
-stage counts of derivations (c), (d) and (f) will be checked against the RTL
-and by the latency script, the pointer bounds by the Gray-bus script on the
-routed design, and the throughput by the workload run.
+The stage counts of derivations (c), (d) and (f) follow the RTL as built.
+The burst-to-result latency of derivation (d) is measured in simulation by
+the latency script, and the pointer bounds by the Gray-bus check on the first
+routed design, which found all 24 buses within them (run record "First run
+of the project checks"). The other times in the budgets are derivations from
+the stated bounds, not measurements. The throughput comes from the workload
+run, and the macro access time rests on the typical-only SRAM model.

@@ -12,9 +12,12 @@ run                    stage        WNS (ps)    TNS (ps)  hold      overflow   D
 synth-lanes32          synthesis    -147 (1)    -32,121   n/a       n/a        n/a    67,156 cells, 31,548 um2    `sizing`_
 synth-lanes24          synthesis    -258 (1)    -116,144  n/a       n/a        n/a    72,943 cells, 32,364 um2    `sizing`_
 place-first            placement    +56.6 est.  0         not run   n/a        n/a    75,096 cells, 53.4%         `place_first`_
+route-first            routed       see record  see rec.  repaired  0          0      91,919 cells, 55.7%         `route_first`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 (1) Synthesis slack with ideal clocks and wires by fan-out, before any repair.
 
 .. _sizing: sizing.rst
 .. _place_first: place_first.rst
+.. _route_first: route_first.rst
+.. _checks_first: checks_first.rst
