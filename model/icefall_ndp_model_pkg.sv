@@ -238,6 +238,7 @@ package icefall_ndp_model_pkg;
     bit        counter_known [C_COUNT];
     bit        resync;
     bit        resync_known;
+    bit        dropping;
 
     string log_prefix = "model";
 
@@ -336,6 +337,18 @@ package icefall_ndp_model_pkg;
       result_late_known = 0;
     endfunction
 
+    // A core reset that no burst outlives leaves the front and ECC counters at
+    // zero, because the core flushes the lane buffers when it comes back.
+    function void quiet_core_reset();
+    /* verilator no_inline_task */
+      counter_t quiet [8] = '{C_HOST_CORRECTED, C_HOST_UNCORRECTABLE, C_DRAM_CORRECTED, C_DRAM_UNCORRECTABLE,
+                              C_HOST_OVERRUNS, C_DRAM_OVERRUNS, C_HOST_UNPAIRED, C_DRAM_UNPAIRED};
+      foreach (quiet[i]) begin
+        counter[quiet[i]] = 0;
+        counter_known[quiet[i]] = 1;
+      end
+    endfunction
+
     // Traffic whose fate is decided by timing the bench does not control
     // leaves the accumulators and the sequencer position unknown. A stream
     // burst cut by a reset reaches the accumulators as poisoned, so the bad
@@ -353,6 +366,32 @@ package icefall_ndp_model_pkg;
     /* verilator no_inline_task */
       resync = 0;
       resync_known = 1;
+      dropping = 0;
+    endfunction
+
+    // An unpaired marker makes the front discard its words until a gap, and
+    // the router drops every burst and descriptor until the next REF.
+    function void front_unpaired(bit host_front);
+    /* verilator no_inline_task */
+      bump(host_front ? C_HOST_UNPAIRED : C_DRAM_UNPAIRED);
+      if (!dropping)
+        bump(C_RESYNCS);
+      dropping = 1;
+      resync = 1;
+      resync_known = 1;
+    endfunction
+
+    // a burst that the front discarded; only its descriptor reaches the router
+    function void burst_lost();
+    /* verilator no_inline_task */
+      bump(C_DESCRIPTORS_DROPPED);
+    endfunction
+
+    // result reads that launched without their data
+    function void results_late(int count);
+    /* verilator no_inline_task */
+      counter[C_LATE_RESULTS] = counter[C_LATE_RESULTS] + 16'(count);
+      result_late = 1;
     endfunction
 
     // the bench calls this when the window map and RL copy is known to have landed
@@ -453,6 +492,12 @@ package icefall_ndp_model_pkg;
       counter[c] = counter[c] + 1;
     endfunction
 
+    function void router_drop();
+    /* verilator no_inline_task */
+      bump(C_DESCRIPTORS_DROPPED);
+      bump(C_BURSTS_DROPPED);
+    endfunction
+
     // host-side burst paired with its write descriptor; too_close marks a burst
     // that the bench sent inside the spacing that the engine needs
     function void host_burst(desc_t d, burst_t raw, bit too_close = 0);
@@ -461,6 +506,10 @@ package icefall_ndp_model_pkg;
       bit [7:0] beat_ok;
       bit poisoned;
       decode_burst(raw, 1, words, beat_ok, poisoned);
+      if (dropping) begin
+        router_drop();
+        return;
+      end
       case (d.kind)
         D_WR_CONFIG: config_packet(words, poisoned, too_close);
         D_WR_INSTR: instr_burst(d.index, words, poisoned, too_close);
@@ -486,6 +535,10 @@ package icefall_ndp_model_pkg;
       bit [7:0] beat_ok;
       bit poisoned;
       decode_burst(raw, 0, words, beat_ok, poisoned);
+      if (dropping) begin
+        router_drop();
+        return;
+      end
       if (d.kind == D_RD_STREAM)
         stream_burst(words, beat_ok, poisoned);
     endfunction

@@ -84,43 +84,43 @@ from = ["test_mode", "scan_en"]
 reason = "test pins, held at 0 in operation and at 1 in shift"
 
 # Functional ports in shift: the tester holds them still, and the SDC times
-# them against scan_clk with no outside delay
+# them against scan_clk with a tenth of the scan period outside
 [[timing.port]]
 name = "cmd_*"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "host_lane*_data*"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "host_lane*_valid"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "host_lane*_first"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "dram_lane*_data*"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "dram_lane*_valid"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "dram_lane*_first"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
