@@ -148,6 +148,35 @@ foreach side {host dram} {
     lappend chains $segments
 }
 
+# Chain ends drive scan_out, so a chain must not end on a register that the
+# crossing rules watch (a pointer, a synchronizer stage or a handshake). The
+# last plain flop of each chain is moved to its end.
+set watched {*pointer_gray* *first_stage* *second_stage* *release_stage* *request* *acknowledge* *hold_data* *entry*}
+proc watched_register {name} {
+    global watched
+    foreach pattern $watched {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+set ended {}
+foreach segments $chains {
+    set last [lindex $segments end]
+    set index [expr {[llength $last] - 1}]
+    while {$index >= 0 && [watched_register [lindex $last $index]]} {
+        incr index -1
+    }
+    if {$index < 0} {
+        error "scan stitch: a chain holds only watched registers"
+    }
+    set plain [lindex $last $index]
+    set last [concat [lreplace $last $index $index] [list $plain]]
+    lappend ended [lreplace $segments end end $last]
+}
+set chains $ended
+
 # Stitching
 set lockup_master [$db findMaster $scan_lockup_master]
 set buffer_master [$db findMaster $scan_buffer_master]

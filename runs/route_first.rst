@@ -132,12 +132,46 @@ The routed design has 91,919 cells (without 10,022 taps and 797,402 fillers),
 against 75,096 placed: about 14,500 hold buffers, 700 clock buffers and the
 rest from repair. 10.0% of the cells are SLVT.
 
+Whole sign-off run
+------------------
+
+A whole ``signoff run`` on this layout took 92 minutes on 4 cores and
+13 GB, and ended in SIGNOFF FAIL with 18 checks passed. It read the
+constraints as they stood then, which had changed after the run above. These
+checks passed: placement, macros, grid, routing, lvs, equiv, clocks,
+electrical, parasitics, corners, constrained, exceptions, bench and goals.
+The failures, with their figures:
+
+=================  ==========================================================
+check              failure
+=================  ==========================================================
+drc                V6.S.1-2-3 (8,639 markers) and M6.W.2 (143) in the supply
+                   via stacks from the M5 straps to M8, at x = 258.66 um and
+                   the like. They come from the grid's via arrays, not from
+                   the router.
+slack              hold in ``shift`` at every corner, -337.8 ps at SS, 2,456
+                   of 38,955 ends (``host_lane0_data[9]`` into its lane
+                   buffer). The held functional inputs now carry a 0 ps
+                   input delay on ``scan_clk`` in place of the earlier bound
+                   with no hold check.
+sdc                the same shift-mode port delays, read against the mean
+                   clock arrival (-365 ps).
+gatesim            ``traffic_skew2``, ``workload`` and ``spacing`` fail alike
+                   on the synthesized and the routed netlist.
+rtl                508 registers differ from the RTL, while equiv (routed
+                   against synthesized netlist) passes.
+power, ir          not run, because the workload fails on the netlist.
+structure          16 scan lockup latches have no ``[[allow]]`` entry.
+crossings          two chain ends in ``phy_clk`` and ``dram_lane8_clk`` reach
+                   ``scan_out`` with no ``[[crossing]]`` entry.
+mutants            23 of 30 caught (76.7%, at least 85%).
+record             ``runs/signoff.csv`` has no row yet.
+=================  ==========================================================
+
 Not run or open
 ---------------
 
-- A whole sign-off run was started after this record was written. DRC and
-  LVS of the GDS are judged only there.
-- The PHY insertion target of 150 ps is missed by 65 ps at SS (see above).
-- The core insertion meets 350 ps only with little to spare at SS once
-  derates are counted (333 ps).
-- Equivalence of the routed netlist with the RTL was not run.
+- The PHY insertion target of 150 ps is missed by 35 ps at SS in sign-off's
+  mean arrival (185 ps).
+- The layout was not routed again with the changed shift constraints, and
+  the supply vias were not mended.

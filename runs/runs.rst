@@ -13,7 +13,11 @@ synth-lanes32          synthesis    -147 (1)    -32,121   n/a       n/a        n
 synth-lanes24          synthesis    -258 (1)    -116,144  n/a       n/a        n/a    72,943 cells, 32,364 um2    `sizing`_
 place-first            placement    +56.6 est.  0         not run   n/a        n/a    75,096 cells, 53.4%         `place_first`_
 route-first            routed       see record  see rec.  repaired  0          0      91,919 cells, 55.7%         `route_first`_
+signoff-first          sign-off     +15.7       0         -337.8 s  0          8,782  91,919 cells                `signoff_first`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
+
+The hold figure of signoff-first is the shift mode's (s); func hold was
++9.4 ps at FF. Its DRC count is the KLayout deck's, all in the power grid.
 
 (1) Synthesis slack with ideal clocks and wires by fan-out, before any repair.
 
@@ -21,3 +25,4 @@ route-first            routed       see record  see rec.  repaired  0          0
 .. _place_first: place_first.rst
 .. _route_first: route_first.rst
 .. _checks_first: checks_first.rst
+.. _signoff_first: signoff_first.rst

@@ -83,44 +83,15 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, held at 0 in operation and at 1 in shift"
 
-# Functional ports in shift: the tester holds them still, and the SDC times
+# Result outputs in shift: the chains behind them toggle, and the SDC times
 # them against scan_clk with a tenth of the scan period outside
-[[timing.port]]
-name = "cmd_*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "host_lane*_data*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "host_lane*_valid"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "host_lane*_first"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "dram_lane*_data*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "dram_lane*_valid"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "dram_lane*_first"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]
 output_ns = [0.0, 1.0]
+
+# Lockup latches between the lane clocks of one chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes from one lane clock to the next; they are transparent while the clock is low and hold the bit for the next domain's edge"
