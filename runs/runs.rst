@@ -14,6 +14,7 @@ synth-lanes24          synthesis    -258 (1)    -116,144  n/a       n/a        n
 place-first            placement    +56.6 est.  0         not run   n/a        n/a    75,096 cells, 53.4%         `place_first`_
 route-first            routed       see record  see rec.  repaired  0          0      91,919 cells, 55.7%         `route_first`_
 signoff-first          sign-off     +15.7       0         -337.8 s  0          8,782  91,919 cells                `signoff_first`_
+route-second           routed       +28.1       0         +9.1      0          0      67,699 synthesized cells    `route_second`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 The hold figure of signoff-first is the shift mode's (s); func hold was
@@ -26,3 +27,4 @@ The hold figure of signoff-first is the shift mode's (s); func hold was
 .. _route_first: route_first.rst
 .. _checks_first: checks_first.rst
 .. _signoff_first: signoff_first.rst
+.. _route_second: route_second.rst
