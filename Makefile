@@ -18,6 +18,7 @@ RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SDC_func = $(CURDIR)/constraints/func.sdc
 SDC_shift = $(CURDIR)/constraints/shift.sdc
+SDC_lane_hold = $(CURDIR)/constraints/lane_hold.sdc
 
 # Slow-corner libraries. The first threshold gives the flops and clock
 # buffers; the SRAM views come last because they are in ns.
@@ -57,7 +58,7 @@ export SDC_FUNC = $(SDC_func)
 export LIB_FILES_FAST
 export SDC_SHIFT = $(SDC_shift)
 
-.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture
+.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff
 all: place
 
 # Stamp of a stage: hashes of the files in $(1) and the words in $(2). The
@@ -128,7 +129,7 @@ $(CTS)/inputs.sha256: $(PLACE)/placed.odb FORCE
 
 $(CTS)/cts.odb: $(CTS)/inputs.sha256
 	@echo "clock trees"
-	@INPUT_DB=$(abspath $(PLACE))/placed.odb STAGE_DIR=$(abspath $(CTS)) REPORT_DIR=$(abspath $(CTS)) \
+	@INPUT_DB=$(abspath $(PLACE))/placed.odb STAGE_DIR=$(abspath $(CTS)) REPORT_DIR=$(abspath $(CTS)) SDC_LANE_HOLD=$(SDC_lane_hold) \
 	    $(LAYOUT) flow/cts.tcl > $(CTS)/cts.log 2>&1 || { tail -20 $(CTS)/cts.log; exit 1; }
 	@cat $(CTS)/timing.txt
 
@@ -142,7 +143,7 @@ $(ROUTE)/inputs.sha256: $(CTS)/cts.odb FORCE
 
 $(ROUTE)/final.def: $(ROUTE)/inputs.sha256
 	@echo "routing"
-	@INPUT_DB=$(abspath $(CTS))/cts.odb STAGE_DIR=$(abspath $(ROUTE)) REPORT_DIR=$(abspath $(ROUTE)) \
+	@INPUT_DB=$(abspath $(CTS))/cts.odb STAGE_DIR=$(abspath $(ROUTE)) REPORT_DIR=$(abspath $(ROUTE)) SDC_LANE_HOLD=$(SDC_lane_hold) \
 	    $(LAYOUT) flow/route.tcl > $(ROUTE)/route.log 2>&1 || { tail -20 $(ROUTE)/route.log; exit 1; }
 	@cat $(ROUTE)/timing.txt
 
@@ -161,6 +162,40 @@ $(FINAL)/$(DESIGN).gds: $(ROUTE)/final.def flow/gds.py
 	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$(abspath $@) \
 	    -r flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
 	@tail -1 $(FINAL)/gds.log
+
+# Hand-off views: GDS, LEF abstract, timing models at SS and FF (each in a
+# session of its own, so that one corner's delays cannot leak into the
+# other's), the routed netlist, parasitics and the constraints of both modes
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_ss.lib $(VIEWS)/$(DESIGN)_func_ff.lib \
+    $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+VIEW_SESSION = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUTE))/final.spef VIEWS_DIR=$(abspath $(VIEWS))
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc &: $(ROUTE)/final.def flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS)
+	@$(VIEW_SESSION) VIEW=abstract $(LAYOUT) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_func_ss.lib: $(ROUTE)/final.def flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS)
+	@$(VIEW_SESSION) VIEW=model CORNER=ss $(LAYOUT) flow/views.tcl > $(VIEWS)/model_ss.log 2>&1 || { tail -20 $(VIEWS)/model_ss.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_func_ff.lib: $(ROUTE)/final.def flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS)
+	@$(VIEW_SESSION) VIEW=model CORNER=ff LIB_FILES="$(LIB_FILES_FAST)" $(LAYOUT) flow/views.tcl > $(VIEWS)/model_ff.log 2>&1 \
+	    || { tail -20 $(VIEWS)/model_ff.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(ROUTE)/final.def
+	@mkdir -p $(VIEWS)
+	cp $(ROUTE)/final.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(ROUTE)/final.def
+	@mkdir -p $(VIEWS)
+	cp $(ROUTE)/final.spef $@
 
 # Picture of the routed layout
 layout_picture: doc/layout.png
@@ -198,6 +233,16 @@ ci:
 	FLOORPLAN_DEF=$(abspath $(PLACE))/placed.def $(LAYOUT) scripts/check_floorplan.tcl
 	LAYOUT_SHELL="$(LAYOUT)" scripts/check_floorplan_faults.sh $(PLACE)/placed.def $(BUILD)/floorplan_faults
 
+# Whole sign-off: the layout to GDS, the hand-off views, the project checks,
+# then every check of the sign-off command. RECORD=--record writes the run's
+# figures to runs/signoff.csv. Both steps run, and a failure of either fails
+# the target.
+SIGNOFF_CORES ?= 4
+RECORD ?=
+signoff: gds views
+	@status=0; $(MAKE) -k checks || status=1; \
+	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
@@ -211,8 +256,8 @@ CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUT
 # Prints a check's table from its log, or the log's end if it has none
 show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
 
-.PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_faults
-checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs
+.PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_faults
+checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold
 
 check_gray_buses: $(ROUTE)/final.def
 	@mkdir -p $(CHECKS)
@@ -230,6 +275,13 @@ check_outline: $(ROUTE)/final.def
 check_scan_shift: $(ROUTE)/final.def
 	@SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/check_scan_shift.sh $(ROUTE)/final.v $(PLACE)/scan_chains.csv $(CHECKS)/scan_shift
 
+# One set of extraction rules serves both corners, so both read the same SPEF.
+check_lane_hold: $(ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@LANE_HOLD_DEF=$(ROUTE)/final.def LANE_HOLD_SPEF_SS=$(ROUTE)/final.spef LANE_HOLD_SPEF_FF=$(ROUTE)/final.spef \
+	    $(LAYOUT) scripts/check_lane_hold.tcl > $(CHECKS)/lane_hold.log 2>&1; status=$$?; \
+	    grep -E '^(SS|FF) |^wires|^LANE HOLD' $(CHECKS)/lane_hold.log || tail -20 $(CHECKS)/lane_hold.log; exit $$status
+
 check_reset_outputs:
 	@SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/check_reset_outputs.sh $(CHECKS)/reset_outputs
 
@@ -243,6 +295,7 @@ check_faults: $(ROUTE)/final.def
 	    env CHECK_CASE=tests/cases/gray_bus_renamed.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_gray_buses.tcl
 	scripts/expect_failure.sh $(FAULTS)/clock_tree_slow_leaf.log '^host_lane4_clk .* FAIL' \
 	    env CHECK_CASE=tests/cases/clock_tree_slow_leaf.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_clock_trees.tcl
+	LAYOUT_SHELL="$(LAYOUT)" scripts/check_lane_hold_fault.sh $(ROUTE)/final.def $(FAULTS)
 	python3 tests/cases/outline_faults.py $(ROUTE)/final.def $(FAULTS)/outline.def
 	scripts/expect_failure.sh $(FAULTS)/outline.log '^OUTLINE FAIL' \
 	    python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(FAULTS)/outline.def --lef $(LEF_FILES)

@@ -1,7 +1,10 @@
 # Port drive, port load and on-chip variation, shared by every mode
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing model is written without the driver (see the views).
+if {![info exists ::port_driver_in_views] || $::port_driver_in_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Cell and wire variation

@@ -36,11 +36,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -ap
     {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
 
 # SRAM clocks
-# Each macro clock pin joins the net that feeds the nearest leaf buffer of the
-# core tree, so the macro is clocked one buffer ahead of the flops around it.
-# The macro inputs need about 50 ps of hold, which that early edge gives
-# without delay cells. Gated branches are passed over, since the macros run on
-# every core edge.
+# A macro clock pin loads its net with 25 fF, and hung straight on a net of
+# the tree it slowed every branch below (389 ps slews). Each macro gets a
+# buffer of its own instead, beside the nearest leaf buffer and on that leaf's
+# input, so it is clocked with the flops around it. Gated branches are passed
+# over, since the macros run on every core edge. The macro inputs need 50 ps
+# of hold, which hold repair gives.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -80,6 +81,8 @@ foreach inst [$block getInsts] {
 }
 puts "sram clocks: [dict size $leaves] ungated leaf buffers on the core tree"
 
+set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
 foreach entry $srams {
     lassign $entry sram original
     set pin [$sram findITerm clk]
@@ -97,12 +100,63 @@ foreach entry $srams {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    $pin connect $feed
-    puts [format "sram clock: %s on %s, the feed of %s, %.1f um away" [$sram getName] [$feed getName] \
+    set buffer [odb::dbInst_create $block $sram_clock_master sram_clock_buffer_$index]
+    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "sram clock: %s from %s beside %s, %.1f um away" [$sram getName] [$buffer getName] \
         [$nearest getName] [expr {$best / double($dbu)}]]
     if {[llength [$original getITerms]] + [llength [$original getBTerms]] == 0} {
         odb::dbNet_destroy $original
     }
+    incr index
+}
+
+# Tree roots beside their muxes
+# The tree builder puts each root buffer amid its sinks, which left the PHY
+# mux, a weak AO22 cell, driving 65 um of wire. Each root that a mux drives
+# alone is moved beside that mux, so the mux drives one pin and the root
+# buffer drives the wire.
+foreach mux [$block getInsts] {
+    if {![string match *clock_mux.u_select_cell [$mux getName]]} continue
+    set loads {}
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set root [lindex $loads 0]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    lassign [$root getLocation] old_x old_y
+    $root setLocation {*}[$mux getLocation]
+    puts [format "tree root: %s beside %s, moved %.1f um" [$root getName] [$mux getName] \
+        [expr {(abs($old_x - [lindex [$mux getLocation] 0]) + abs($old_y - [lindex [$mux getLocation] 1])) / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# Port-side root buffers
+# Each clock port feeds its clock mux a few microns away, and the buffer that
+# the tree builder puts between them only adds a stage to every insertion.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![string match *_clk [$bterm getName]]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[string match clkbuf_0_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+puts "port-side root buffers removed: [llength $port_buffers]"
+if {[llength $port_buffers]} {
+    remove_buffers {*}$port_buffers
 }
 
 # Port budgets follow the tree
@@ -112,7 +166,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
-foreach mode {func shift} {
+if {"lane_hold" in $modes} {
+    read_sdc -mode lane_hold $::env(SDC_LANE_HOLD)
+}
+foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }

@@ -19,7 +19,11 @@ add_pdn_stripe -grid core_grid -layer M9 -width $mesh_m9_width -pitch $mesh_pitc
     -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
-add_pdn_connect -grid core_grid -layers {M5 M8}
+# The M5 to M8 stacks get their cuts at 78 nm, since the deck wants 45 nm
+# between V6 cuts, and at most 8 rows, so that their M6 pads stay under the
+# 640 nm width limit of that layer.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+    -max_rows $stack_max_rows -max_columns $stack_max_rows
 # The default via arrays between M8 and M9 break the cut spacing of the deck.
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -34,7 +38,8 @@ define_pdn_grid -name sram_grid -macro -cells [lsort -unique $sram_masters] -vol
 add_pdn_stripe -grid sram_grid -layer M5 -width $strap_m5_width -pitch [expr {$strap_m5_pitch / 2}] \
     -offset [expr {$strap_m5_pitch / 8}]
 add_pdn_connect -grid sram_grid -layers {M4 M5}
-add_pdn_connect -grid sram_grid -layers {M5 M8}
+add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+    -max_rows $stack_max_rows -max_columns $stack_max_rows
 
 pdngen
 

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
-foreach mode {func shift} {
+foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }

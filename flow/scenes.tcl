@@ -18,10 +18,19 @@ if {![info exists ::clock_tree_built]} {
 }
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
+set modes {func shift}
 
-foreach mode {func shift} {
+# Stages that repair hold also time the lane inputs from the strobe at the
+# pin, a mode of its own beside the mean-arrival budget of func.
+if {[info exists ::env(SDC_LANE_HOLD)]} {
+    read_sdc -mode lane_hold $::env(SDC_LANE_HOLD)
+    lappend modes lane_hold
+}
+
+set scenes {}
+foreach mode $modes {
     define_scene ${mode}_ss -mode $mode -liberty $::env(LIB_FILES)
     define_scene ${mode}_ff -mode $mode -liberty $::env(LIB_FILES_FAST)
+    lappend scenes ${mode}_ss ${mode}_ff
 }
-set scenes {func_ss func_ff shift_ss shift_ff}
 set_mode func

@@ -38,9 +38,9 @@ proc slack_of {scene group side} {
 }
 
 note "$report_stage: slack in ps, worst / total of failing ends / failing ends"
-note [format "%-6s %-16s %-6s %10s %10s %6s   %10s %10s %6s" mode group corner \
+note [format "%-9s %-16s %-6s %10s %10s %6s   %10s %10s %6s" mode group corner \
     "setup WNS" "TNS" ends "hold WNS" "THS" ends]
-foreach mode {func shift} {
+foreach mode $modes {
     set_mode $mode
     foreach group [path_groups] {
         foreach corner {ss ff} {
@@ -48,7 +48,7 @@ foreach mode {func shift} {
             set setup [slack_of $scene $group max]
             set hold [slack_of $scene $group min]
             if {![llength $setup] && ![llength $hold]} continue
-            set line [format "%-6s %-16s %-6s" $mode $group $corner]
+            set line [format "%-9s %-16s %-6s" $mode $group $corner]
             foreach result [list $setup $hold] {
                 if {[llength $result]} {
                     lassign $result worst total failing
@@ -64,7 +64,7 @@ foreach mode {func shift} {
 
 # Insertion and skew of every tree at both corners
 set clock_file [open $report_dir/clocks.txt w]
-foreach mode {func shift} {
+foreach mode $modes {
     set_mode $mode
     foreach corner {ss ff} {
         set text ""
@@ -79,7 +79,7 @@ close $clock_file
 
 # Worst paths
 set paths_file [open $report_dir/worst_paths.txt w]
-foreach mode {func shift} {
+foreach mode $modes {
     set_mode $mode
     foreach corner {ss ff} {
         foreach side {max min} {
