@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Sign-off steps of the landing check
-#   ci_signoff.sh function          lock, design, bench and mutants on the RTL
+#   ci_signoff.sh function          lock, design, bench, mutants and coverage on the RTL
 #   ci_signoff.sh early DATABASE    constraints and taps on a placed DEF or a netlist
 set -euo pipefail
 
@@ -9,7 +9,7 @@ cores=${SIGNOFF_CORES:-8}
 
 case "${1:-}" in
 function)
-    signoff run "$config" -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci_function
+    signoff run "$config" -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
     ;;
 early)
     database=${2:?name the placed DEF or the synthesized netlist}
