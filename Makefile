@@ -237,7 +237,7 @@ ci:
 # then every check of the sign-off command. RECORD=--record writes the run's
 # figures to runs/signoff.csv. Both steps run, and a failure of either fails
 # the target.
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 RECORD ?=
 signoff: gds views
 	@status=0; $(MAKE) -k checks || status=1; \

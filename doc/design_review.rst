@@ -228,8 +228,10 @@ Second round
        the lane tree insertion.
      - serious
      - A project hold check of every lane input from the strobe at the pin,
-       with 0 ns minimum input delay, at both corners.
-     - the lane hold check on the placed and routed design
+       with 0 ns minimum input delay, at both corners. The clock tree and
+       routing stages repair hold in that timing as a mode of its own.
+     - ``make check_lane_hold`` on the routed design: +21.5 ps at FF on
+       ``route-third``
    * - S5
      - An MPR write (data on the address pins, no burst) left a write
        descriptor without a burst and shifted every later write.

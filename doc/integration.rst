@@ -86,8 +86,10 @@ output to drive 10 fF.
      - arrives at most 0.6 ns after the edge and changes no earlier than
        the strobe edge at the pin
 
-The ``phy_clk`` tree inside the block has at most 150 ps of insertion, and
-the lane trees and the core tree at most 350 ps.
+The ``phy_clk`` tree inside the block is specified at 150 ps of insertion at
+most, and the lane trees and the core tree at 350 ps. The routed block has
+180 ps on the ``phy_clk`` tree at the slow corner, which is still open. The
+port budgets above hold with that tree in the block's own sign-off.
 
 Resets
 ------
@@ -192,40 +194,42 @@ its own grid may drop at most 3% up to this block.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views under ``build/icefall_ndp/``.
+``make views`` builds the hand-off views in ``build/icefall_ndp/views/``
+from the routed block. The figures of the current views come from the third
+routed run.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-     - status
-   * - GDS
-     - the routed block with the SRAM macros merged
-     - first routed run
-   * - LEF
-     - abstract with pins, blockages on M1 to M7 and the power mesh
-     - not built
-   * - Liberty
-     - timing model of the ports at the slow and fast corners
-     - not built
-   * - netlist
+   * - ``icefall_ndp.gds``
+     - the routed block with the kit's cell layouts merged; the SRAM macros
+       are empty cells named as in the kit, to be filled at the chip level
+   * - ``icefall_ndp.lef``
+     - abstract with every pin, the power mesh and each used layer blocked
+       over the die
+   * - ``icefall_ndp_func_ss.lib``, ``icefall_ndp_func_ff.lib``
+     - timing models of the functional mode at the slow corner (0.63 V,
+       100 C) and the fast one, each written in a session of its own
+   * - ``icefall_ndp.v``
      - routed Verilog netlist with the scan chains stitched
-     - first routed run
-   * - SPEF
+   * - ``icefall_ndp.spef``
      - parasitics extracted from the routed block
-     - first routed run
-   * - SDC
-     - constraints for ``func`` and for ``shift``
-     - written
-   * - pin order
-     - ``pin_order.csv``, see Pins
-     - floorplan stage
-   * - Gray-bus and latency figures
-     - pointer datapath and skew from the routed design, burst-to-result
-       latency from simulation
-     - run once, see the specification, section Status of the figures
+   * - ``icefall_ndp_func.sdc``, ``icefall_ndp_shift.sdc``
+     - the constraints of both modes as they apply to the routed netlist,
+       with the lane and scan budgets resolved to the registers' clock pins
+   * - ``pin_order.csv`` (floorplan stage)
+     - see Pins
 
-The Liberty model carries the port timing only. The crossings inside the
-block are closed in the block's own sign-off and need nothing from the chip
-constraints.
+The timing models are written without the port driver of the block's own
+sign-off, because a model counts its driver into every arc. The chip's
+constraints then give the real driver. The models carry the port timing,
+the clock tree delays and the pin loads. The crossings inside the block are
+closed in the block's own sign-off and need nothing from the chip
+constraints. The SRAM views of the kit are typical only, so the paths through
+a macro in both models are estimates.
+
+The Gray-bus figures come from ``make checks`` on the routed block and the
+burst-to-result latency from simulation (the specification, section Status
+of the figures).

@@ -100,7 +100,10 @@ There are 20 functional clocks and one scan clock.
 All clocks are asynchronous to each other for timing. The lane clocks are
 divided strobes. They are mesochronous to ``phy_clk`` at an unknown phase, but
 nothing in the design relies on that, and they stop between bursts. The
-SRAM clock pins are on the core register tree.
+SRAM clock pins are on the core register tree: each macro has a clock buffer
+of its own beside the nearest leaf buffer of the tree, fed from that leaf's
+input, so the macro is clocked with the flops around it and its 25 fF pin
+does not slow the branch.
 
 Every functional clock passes through a ``clock_mux`` wrapper that selects
 ``scan_clk`` when ``test_mode`` is high. The instances are
@@ -1304,6 +1307,33 @@ Signals use M1 to M7, and M8 and M9 carry the power mesh. The static IR drop
 limit is 2% per rail, with 4 mW for every active SRAM. The SRAM figure rests
 on the typical-only SRAM model and is an estimate.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - reason
+   * - M1, M2
+     - rails on every row, 18 nm
+     - the cells' own supply
+   * - M5
+     - straps of 0.312 um every 10.8 um for each net, and every 5.4 um over
+       the SRAMs, whose supply bars are on M4
+     - at 0.12 um the straps carried most of the drop (2.2%)
+   * - M8, M9
+     - mesh of 1.6 um straps every 21.6 um
+     - the supply pins are on M9
+   * - M5 to M8 stacks
+     - cuts at 78 nm, at most eight rows, four columns
+     - the kit's deck wants 45 nm between V6 cuts and M6 pads at most
+       0.64 um tall
+   * - M8 to M9
+     - cuts at 114 nm
+     - the deck's cut spacing
+
+With these the workload drops 1.58% on VDD and 1.44% on VSS (run record of
+the third routed run, trial ``trial-wide-straps``).
+
 Status of the figures
 ---------------------
 
@@ -1314,3 +1344,18 @@ routed design, which found all 24 buses within them (run record "First run
 of the project checks"). The other times in the budgets are derivations from
 the stated bounds, not measurements. The throughput comes from the workload
 run, and the macro access time rests on the typical-only SRAM model.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit f6deef3, the last change to ``rtl/``. The whole
+sign-off run on the third routed layout (run record "Third whole sign-off
+run") passed the testbench on this RTL and on its synthesized and routed
+netlists, coverage (99.5% of lines, 99.0% of branches), the mutant analysis
+and the match of the routed netlist with the RTL. A later change to the RTL
+needs a reason from a report, a review or a failing test, given in its
+commit, and CI runs coverage on every landing.
+
+The outline joins the targets at the freeze. Sign-off's goals bound the die
+to 66,560 um2 and the core to 64,319 um2, the 304.34 x 218.70 um die and
+300.02 x 214.38 um core of the floorplan.

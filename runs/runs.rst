@@ -15,6 +15,11 @@ place-first            placement    +56.6 est.  0         not run   n/a        n
 route-first            routed       see record  see rec.  repaired  0          0      91,919 cells, 55.7%         `route_first`_
 signoff-first          sign-off     +15.7       0         -337.8 s  0          8,782  91,919 cells                `signoff_first`_
 route-second           routed       +28.1       0         +9.1      0          0      67,699 synthesized cells    `route_second`_
+signoff-second         sign-off     +29.6       0         +9.5      0          n/a    route-second, no DRC        `route_third`_
+trial-*                routed       +20 to +55  0         +7..+11   0          0      eight trials of the tree    `route_third`_
+route-third            routed       +60.8       0         +10.6     0          0      89,832 cells, 55.4%         `route_third`_
+signoff-third          sign-off     +60.3       0         +9.9      0          0      SIGNOFF PASS                `signoff_third`_
+mutants-second         bench        n/a         n/a       n/a       n/a        n/a    29 of 30, 17 of 20          `mutants`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 The hold figure of signoff-first is the shift mode's (s); func hold was
@@ -28,3 +33,6 @@ The hold figure of signoff-first is the shift mode's (s); func hold was
 .. _checks_first: checks_first.rst
 .. _signoff_first: signoff_first.rst
 .. _route_second: route_second.rst
+.. _route_third: route_third.rst
+.. _signoff_third: signoff_third.rst
+.. _mutants: mutants.rst
