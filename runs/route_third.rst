@@ -60,6 +60,8 @@ trial-wide-straps    trial-sram-sibling, M5 straps 0.312 um          n.a.       
 trial-sram-leaf      trial-sram-sibling, SRAM buffers beside the     277.6        64.9        187.1     +42.8 / +10.6
                      leaf, on its input
 trial-root-at-mux    trial-sram-leaf, roots beside their muxes       274.9        62.8        166.2     +51.0 / +9.2
+trial-single-stages  route-third's placement, tree buffers that      277.2        62.9        162.2     +28.6 / +11.5
+                     drive a single buffer removed
 ===================  ==============================================  ===========  ==========  ========  ===================
 
 In ``trial-phy-region`` the tree stage already gave phy_clk a latency of 247
@@ -115,4 +117,12 @@ The phy_clk tree has the same four levels after its mux as before, and the
 tree builder put the root beside the mux by itself this time, so the move
 gained nothing here. Its register group spans 120 um by 100 um between the
 result macros and the PHY pins. The miss stands in ``signoff/pending`` with
-these three attempts (port buffers, region, root at the mux).
+these attempts (port buffers, region, root at the mux).
+
+After the whole sign-off run, ``trial-single-stages`` took the placement of
+``route-third`` and removed the 14 tree buffers whose driver fed nothing
+else, among them the phy_clk stage under the root. The phy_clk insertion fell
+to 162.2 ps, still above 150 ps, and the setup slack at SS fell from +60.8 to
++28.6 ps (core_clk) and to +36.3 ps on phy_clk, whose ``cmd_`` inputs are
+timed from the pin and lose what the tree no longer delays. The flow does not
+carry this change, so that it stays the one that was signed off.
