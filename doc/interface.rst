@@ -203,6 +203,19 @@ The Hsiao code is defined in the specification (section "SEC-DED code"). A
 beat with a single-bit error is corrected and counted. A beat with a detected
 double error is counted and poisons its burst.
 
+**Overrun.** Each lane buffer holds four words, and the core reads one word
+per ``core_clk`` cycle, so 800 MHz strobes into a 1.0 GHz core never overrun
+it. A lane whose strobe writes faster than ``core_clk`` reads does overrun,
+for example a strobe edge every 700 ps, or ``core_clk`` slower than the
+strobe. The buffer then drops the words it holds, and ``host_overruns`` or
+``dram_overruns`` counts once for every core cycle in which a lane of that
+front overruns. The front discards words until its nine lanes have been idle
+together for 8 core cycles, ``resync`` is set and ``resyncs`` counts, and the
+router drops every burst and descriptor until the next REF with both fronts
+idle, counting them in ``bursts_dropped`` and ``descriptors_dropped``. A burst
+that is on the lanes while they overrun may be lost or may reach its target
+with wrong data, so the host must send it again after the REF.
+
 Commands
 --------
 
@@ -430,6 +443,25 @@ its launch edge drives no ``res_valid`` for its beats, sets the sticky flag
 arrives. At RL 24 or more and one read per 4 CK this cannot happen unless a
 reset intervenes.
 
+**Reads closer than 4 CK.** DDR4 forbids them, but a host can still issue
+them, and the engine then answers by these rules:
+
+* A result or status read whose first CK is still taken by the burst of an
+  earlier read, answered or not, is not answered.
+* The entry of a result read that was not answered is dropped one
+  ``phy_clk`` cycle after its launch edge, so a result read whose launch edge
+  is that next edge is not answered either.
+* At most four result reads wait in the core for the result buffer. A result
+  read issued while four are waiting is lost and is not answered.
+
+A result read that is not answered drives no ``res_valid`` and is late as
+above. A status read that is not answered drives no ``res_valid`` and is not
+counted. For example, at RL 24 twelve result reads in slot 0 of consecutive
+``phy_clk`` cycles (2 CK apart) return only the first burst, and
+``late_results`` counts the other eleven. Two status reads 2 CK apart return
+only the first. A read issued 10 ns (eight ``phy_clk`` cycles) or more after
+the last read of such a run is answered as usual.
+
 Status
 ------
 
@@ -541,6 +573,8 @@ flight
 RL change and reads in flight          the new RL applies only once no read is
                                        scheduled; reads already scheduled keep
                                        their launch edge
+reads closer than 4 CK on the launch   see "Reads closer than 4 CK"
+slots and the result-read FIFO
 two result reads of one vector         served in command order; both see the
                                        stored value at their macro read
 result read and STORE of the same      the order is free: the read returns the

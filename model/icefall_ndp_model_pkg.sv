@@ -381,6 +381,19 @@ package icefall_ndp_model_pkg;
       resync_known = 1;
     endfunction
 
+    // An overrun puts the front out of step as an unpaired marker does. How
+    // often it counts depends on the core cycles that saw a lane overrun, so
+    // the bench judges that counter.
+    function void front_overrun(bit host_front);
+    /* verilator no_inline_task */
+      counter_known[host_front ? C_HOST_OVERRUNS : C_DRAM_OVERRUNS] = 0;
+      if (!dropping)
+        bump(C_RESYNCS);
+      dropping = 1;
+      resync = 1;
+      resync_known = 1;
+    endfunction
+
     // a burst that the front discarded; only its descriptor reaches the router
     function void burst_lost();
     /* verilator no_inline_task */

@@ -30,17 +30,18 @@ that the interface does not allow.
    * - 95 (control)
      - ``u_result_read_fifo.write_full`` held at 0 (``rtl/async_fifo.sv``
        line 91)
-     - survives. At the highest read rate the interface allows (one read
-       every 4 CK) the FIFO, as its writer sees it, peaked at 3 of 4 entries
-       over 16 seeds of ``read_latency`` and a scratch bench of long read
-       runs at RL 24, 37, 50 and 63. Only reads closer than 4 CK fill it,
-       and the interface gives no outcome for those.
+     - caught by the new section "twelve result reads one phy_clk cycle
+       apart" of run ``read_latency``. The run overfills the result-read
+       FIFO, and the interface now says that only the first read is
+       answered. With the mutant the ninth read's request overwrites a
+       waiting one and is answered.
    * - 100 (control)
      - the clear of ``u_status_counters.counter`` lost for counter 5,
        ``dram_overruns`` (``rtl/status_counters.sv`` line 105)
-     - survives. A lane buffer overruns only when its strobe writes faster
-       than the core reads, which 800 MHz lanes into a 1.0 GHz core cannot
-       do within the interface. No run saw an overrun.
+     - caught by the new section "DRAM lane strobes 700 ps apart" of run
+       ``stopped_lanes``. Strobes faster than ``core_clk`` overrun the lane
+       buffers, ``dram_overruns`` must count, and after the REF and a clear
+       it must read 0 again.
    * - 105 (control)
      - ``u_host_front.u_lane_aligner.empty`` true while words are held
        (``rtl/lane_aligner.sv`` line 105)
@@ -54,7 +55,64 @@ The probes for 95 and 105 were run on scratch copies of the RTL and are not
 part of the project. With the new section the analysis catches 29 of 30 and
 17 of 20 (run ``mutants-second``).
 
-Two gaps in the interface came out of this. It gives no outcome for result
-reads closer than 4 CK, although the RTL counts them as late, and it gives
-no stimulus that makes the overrun counters of status word 4 count. Either,
-once specified, would make a survivor testable.
+Closing the interface gaps
+--------------------------
+
+Survivors 95 and 100 changed behaviour that the interface did not specify:
+result reads closer than 4 CK, and lane buffer overruns. Both are error
+cases, and doc/interface.rst now gives their outcome from what the frozen RTL
+does ("Reads closer than 4 CK" under Results, "Overrun" under Lane words).
+The testbench follows with two sections:
+
+* ``read_latency`` ends with twelve result reads in slot 0 of consecutive
+  ``phy_clk`` cycles at RL 24. Only the first may drive ``res_valid``, the
+  status copy must show the other eleven in ``late_results``, and a read
+  eight cycles after the run must be answered. Two status reads 2 CK apart
+  follow, of which only the first is answered and neither is counted.
+* ``stopped_lanes`` sends 40 idle strobe edges 700 ps apart on the host
+  front and then on the DRAM front. The overrun counter of the front must be
+  above 0, the router must drop the next access until the REF, and after a
+  clear every counter must read 0. A short job then checks the traffic.
+
+Before the outcome was written down, the RTL was probed on scratch copies. In
+240 runs over seeds and command phases, twelve reads one cycle apart returned
+only the first burst every time, and a copy with ``write_full`` held at 0
+always answered the ninth read as well. From 16 reads on, the original's
+answers depend on the ``core_clk`` phase, so the section stays at twelve. A
+read exactly 4 CK after the run was lost in about half of the seeds, and from
+three cycles after the run on it was answered in all 130 seeds tried. The
+interface gives eight cycles (10 ns). The overrun count varies with the phases
+(2 to 9 in the runs seen), so the bench only requires that it counts. All 12
+runs also pass in the project's simulator, besides Verilator.
+
+Each new check failed on a bad input, the mutant itself, in the sign-off
+analysis (run ``mutants-third``, logs ``mutants/runs/95.log`` and
+``100.log``)::
+
+  95:  BENCH FAIL [twelve result reads one phy_clk cycle apart] at 1796250 ps:
+       res_valid[0] high at launch edge 1436 with no read due
+  100: BENCH FAIL [status: overrun counters cleared] at 4080000 ps: read 37
+       (status v0 h0, slot 1, RL 24) beat 4 at edge 3263:
+       got 090000000000090000 expected 000000000000000000
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+   * - ``mutants-second``
+     - 29 of 30
+     - 17 of 20
+   * - ``mutants-third``
+     - 29 of 30
+     - 19 of 20
+
+Run ``mutants-third`` was ``signoff run signoff/icefall_ndp.toml -j 4 --only
+bench,mutants,coverage`` on the RTL of commit 7c51dca with the new bench.
+Every one of the 12 bench runs passed, in 5.1 s of simulation together, and
+coverage reached 99.45% of lines (911 of 916) and 99.00% of branches (398 of
+402). Of the draw, one mutant was proved equivalent in each group, and one
+more was set aside by rule (it changes only a RAM's idle pins). Survivors 13
+and 105 keep their reasons above. No test within the interface was found for
+them.

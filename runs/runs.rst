@@ -20,6 +20,7 @@ trial-*                routed       +20 to +55  0         +7..+11   0          0
 route-third            routed       +60.8       0         +10.6     0          0      89,832 cells, 55.4%         `route_third`_
 signoff-third          sign-off     +60.3       0         +9.9      0          0      SIGNOFF PASS                `signoff_third`_
 mutants-second         bench        n/a         n/a       n/a       n/a        n/a    29 of 30, 17 of 20          `mutants`_
+mutants-third          bench        n/a         n/a       n/a       n/a        n/a    29 of 30, 19 of 20          `mutants`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 The hold figure of signoff-first is the shift mode's (s); func hold was
