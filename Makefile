@@ -58,7 +58,7 @@ export SDC_FUNC = $(SDC_func)
 export LIB_FILES_FAST
 export SDC_SHIFT = $(SDC_shift)
 
-.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff
+.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff pin_order
 all: place
 
 # Stamp of a stage: hashes of the files in $(1) and the words in $(2). The
@@ -97,6 +97,11 @@ $(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha256
 	@NETLIST=$(abspath $(SYNTH))/$(DESIGN).v STAGE_DIR=$(abspath $(FLOORPLAN)) \
 	    $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN)/floorplan.log; exit 1; }
 	@grep -h "^outline\|^scan swap" $(FLOORPLAN)/floorplan.log
+
+# The pin order for the PHY owners is committed, and the floorplan check in CI
+# holds the placed pins to it. A new pin placement is committed with it.
+pin_order: $(FLOORPLAN)/floorplan.odb
+	cp $(FLOORPLAN)/pin_order.csv doc/pin_order.csv
 
 # Placement, then the checks in both modes
 PLACE = $(BUILD)/place
@@ -163,12 +168,15 @@ $(FINAL)/$(DESIGN).gds: $(ROUTE)/final.def flow/gds.py
 	    -r flow/gds.py > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
 	@tail -1 $(FINAL)/gds.log
 
-# Hand-off views: GDS, LEF abstract, timing models at SS and FF (each in a
-# session of its own, so that one corner's delays cannot leak into the
-# other's), the routed netlist, parasitics and the constraints of both modes
+# Hand-off views: GDS, routed database, LEF abstract, timing models at SS and
+# FF (each in a session of its own, so that one corner's delays cannot leak
+# into the other's), the routed netlist, parasitics, the constraints of both
+# modes and the pin order. All are copies, so the folder can be handed over.
 VIEWS = $(BUILD)/views
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_ss.lib $(VIEWS)/$(DESIGN)_func_ff.lib \
-    $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).odb $(VIEWS)/$(DESIGN).lef \
+    $(VIEWS)/$(DESIGN)_func_ss.lib $(VIEWS)/$(DESIGN)_func_ff.lib \
+    $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+    $(VIEWS)/$(DESIGN)_pin_order.csv
 VIEW_SESSION = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUTE))/final.spef VIEWS_DIR=$(abspath $(VIEWS))
 views: $(VIEW_FILES)
 
@@ -189,6 +197,10 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+$(VIEWS)/$(DESIGN).odb: $(ROUTE)/final.def
+	@mkdir -p $(VIEWS)
+	cp $(ROUTE)/final.odb $@
+
 $(VIEWS)/$(DESIGN).v: $(ROUTE)/final.def
 	@mkdir -p $(VIEWS)
 	cp $(ROUTE)/final.v $@
@@ -196,6 +208,10 @@ $(VIEWS)/$(DESIGN).v: $(ROUTE)/final.def
 $(VIEWS)/$(DESIGN).spef: $(ROUTE)/final.def
 	@mkdir -p $(VIEWS)
 	cp $(ROUTE)/final.spef $@
+
+$(VIEWS)/$(DESIGN)_pin_order.csv: $(FLOORPLAN)/floorplan.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOORPLAN)/pin_order.csv $@
 
 # Picture of the routed layout
 layout_picture: doc/layout.png
@@ -234,14 +250,16 @@ ci:
 	LAYOUT_SHELL="$(LAYOUT)" scripts/check_floorplan_faults.sh $(PLACE)/placed.def $(BUILD)/floorplan_faults
 
 # Whole sign-off: the layout to GDS, the hand-off views, the project checks,
-# then every check of the sign-off command. RECORD=--record writes the run's
-# figures to runs/signoff.csv. Both steps run, and a failure of either fails
-# the target.
+# every check of the sign-off command, then the tables of the integration
+# notes. RUN names the run in those tables. RECORD=--record writes the run's
+# figures to runs/signoff.csv. Every step runs, and a failure of any fails the
+# target.
 SIGNOFF_CORES ?= 8
 RECORD ?=
-signoff: gds views
+signoff: run_named gds views
 	@status=0; $(MAKE) -k checks || status=1; \
-	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; exit $$status
+	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RECORD) || status=1; \
+	    $(MAKE) integration_tables || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -304,3 +322,43 @@ check_faults: $(ROUTE)/final.def
 	    scripts/check_scan_shift.sh $(FAULTS)/scan_cut.v $(PLACE)/scan_chains.csv $(FAULTS)/scan_shift
 	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs.log 'RESET OUTPUTS FAIL: a control output' \
 	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs +stop_phy_clk
+
+# Tables of the integration notes, from the routed design, the latency script
+# and the sign-off report. RUN names the layout run, SIGNOFF_RUN the sign-off
+# run (RUN by default).
+TABLES = doc/tables
+TABLE_WORK = $(BUILD)/tables
+SIGNOFF_DIR = build/signoff/$(DESIGN)
+RUN ?=
+SIGNOFF_RUN ?= $(RUN)
+
+.PHONY: run_named integration_tables table_gray_buses table_clock_insertion table_latency table_power
+integration_tables: table_gray_buses table_clock_insertion table_latency table_power
+
+run_named:
+	@test -n "$(RUN)" || { echo "integration tables: name the run, as in make $(MAKECMDGOALS) RUN=route-fourth"; exit 1; }
+
+table_gray_buses: run_named $(ROUTE)/final.def
+	@mkdir -p $(TABLE_WORK) $(TABLES)
+	@$(CHECK_DESIGN) RUN=$(RUN) TABLE_FILE=$(abspath $(TABLES))/gray_buses.rst \
+	    $(LAYOUT) scripts/gray_bus_table.tcl > $(TABLE_WORK)/gray_buses.log 2>&1 || { tail -5 $(TABLE_WORK)/gray_buses.log; exit 1; }
+	@tail -1 $(TABLE_WORK)/gray_buses.log
+
+# One corner in each session
+table_clock_insertion: run_named $(ROUTE)/final.def
+	@mkdir -p $(TABLE_WORK) $(TABLES)
+	@$(CHECK_DESIGN) CORNER=ss INSERTION_FILE=$(abspath $(TABLE_WORK))/clock_insertion_ss.tsv \
+	    $(LAYOUT) scripts/clock_insertion.tcl > $(TABLE_WORK)/clock_insertion_ss.log 2>&1 || { tail -5 $(TABLE_WORK)/clock_insertion_ss.log; exit 1; }
+	@$(CHECK_DESIGN) CORNER=ff LIB_FILES="$(LIB_FILES_FAST)" INSERTION_FILE=$(abspath $(TABLE_WORK))/clock_insertion_ff.tsv \
+	    $(LAYOUT) scripts/clock_insertion.tcl > $(TABLE_WORK)/clock_insertion_ff.log 2>&1 || { tail -5 $(TABLE_WORK)/clock_insertion_ff.log; exit 1; }
+	@tclsh scripts/clock_insertion_table.tcl $(RUN) $(TABLE_WORK)/clock_insertion_ss.tsv $(TABLE_WORK)/clock_insertion_ff.tsv \
+	    $(TABLES)/clock_insertion.rst
+
+table_latency: run_named
+	@mkdir -p $(TABLE_WORK) $(TABLES)
+	@tests/latency/run.sh > $(TABLE_WORK)/latency.log 2>&1 || { tail -5 $(TABLE_WORK)/latency.log; exit 1; }
+	@tclsh scripts/latency_table.tcl $(RUN) $(TABLE_WORK)/latency.log $(TABLES)/latency.rst
+
+table_power: run_named
+	@mkdir -p $(TABLES)
+	@python3 scripts/power_table.py $(SIGNOFF_RUN) $(SIGNOFF_DIR) $(TABLES)/power.rst

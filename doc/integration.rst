@@ -54,7 +54,29 @@ clocks.
 
 In operation ``test_mode`` and ``scan_en`` are held at 0. For scan shift both
 are 1 and only ``scan_clk`` runs. There are 16 scan chains on
-``scan_in[15:0]`` and ``scan_out[15:0]``. Scan capture is not supported.
+``scan_in[15:0]`` and ``scan_out[15:0]``.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, every flop is clocked by
+``scan_clk`` through the clock muxes and captures its functional D input,
+which is a capture cycle. The clock gates then follow their functional
+enables, and every reset synchronizer holds its output released. This
+setting is not timed, because the shift constraints hold ``scan_en`` at 1 and
+no capture mode is constrained, and no test patterns are made for it in this
+project.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The table gives the insertion delay of every clock from its port to its
+sinks on the routed block, with propagated clocks and the routed parasitics.
+The sinks are the register, latch and SRAM clock pins, and the clock gates
+count as part of the tree. ``scan_clk`` is measured in shift, where it reaches
+every register through the clock muxes. Each corner was loaded in a timing
+session of its own. The chip's clock tree can balance its own registers
+against these figures, for example the ``phy_clk`` registers of the PHY
+against the 92.8 to 180.3 ps that the block adds between FF and SS.
+
+.. include:: tables/clock_insertion.rst
 
 Port timing
 -----------
@@ -88,14 +110,15 @@ output to drive 10 fF.
 
 The ``phy_clk`` tree inside the block is specified at 150 ps of insertion at
 most, and the lane trees and the core tree at 350 ps. The routed block has
-180 ps on the ``phy_clk`` tree at the slow corner, which is still open. The
-port budgets above hold with that tree in the block's own sign-off.
+180.3 ps on the ``phy_clk`` tree at the slow corner (see Clock insertion),
+which is still open. The port budgets above hold with that tree in the
+block's own sign-off.
 
 Resets
 ------
 
 All four resets are active low and may be asserted at any time, alone or
-together. Each must stay low for at least 64 ns, with its clock running.
+together.
 
 ==============  =======  ========  ===============================================
 reset           edge     minimum   while it is low
@@ -106,24 +129,33 @@ reset           edge     minimum   while it is low
 ``dram_rst_n``  south    64 ns     at least 8 edges on every DRAM lane clock
 ==============  =======  ========  ===============================================
 
-The lane clocks must give edges while their reset is low, because a lane
-buffer clears its write pointer on the third edge after the reset is
-asserted. After ``host_rst_n`` or ``dram_rst_n`` rises, the PHY of that front
-must give at least 8 more edges on each of its lane clocks, with ``valid``
-low, before the next burst. Two of these edges release the lane's reset
-synchronizer, two more release the lane buffer's write side, and the rest
-write idle words while the core comes back in step. The simplest way is for
-the PHY to run its strobes with ``valid`` low for 8 cycles right after the
-reset rises. The edges must come before the REF that the host issues after
-the reset, because the engine does not leave its resynchronization while a
-lane is still in reset.
+A reset runs as follows.
 
-After the last reset rises, the host waits at least 100 ns before that REF,
-so that every in-reset indication has crossed to the other clocks and the
-command decoder has the core's window map again.
+#. The reset falls. The reset synchronizers of its domains assert at once,
+   and no port behind them takes a transfer until the block has left reset.
+#. It stays low for at least its minimum length, with its clock running. The
+   lane clocks must give their edges in this time, because a lane buffer
+   clears its write pointer on the third edge after the reset is asserted.
+#. The reset rises. Each domain's synchronizer releases it after two edges of
+   that domain's own clock.
+#. After ``host_rst_n`` or ``dram_rst_n`` the PHY of that front gives at least
+   8 more edges on each of its lane clocks, with ``valid`` low, before the
+   next burst. Two of them release the lane's reset synchronizer, two more
+   the lane buffer's write side, and the rest write idle words while the core
+   comes back in step. The simplest way is to run the strobes with ``valid``
+   low for 8 cycles right after the reset rises.
+#. At least 100 ns after the last reset has risen, and after those strobe
+   edges, the host issues a REF. By then every in-reset indication has
+   crossed to the other clocks and the command decoder has the core's window
+   map again. The engine leaves its resynchronization at this REF and pairs
+   every later burst with its own command. It does not leave it while a lane
+   is still in reset.
+#. After ``core_rst_n`` the configuration registers hold their reset values
+   and the SRAMs keep their contents, so the host writes the configuration
+   again before it relies on a window map or RL.
 
 A reset discards the bursts and descriptors that are in flight and those that
-follow until the next REF. The interface document, section Resets, lists what
+follow until the REF. The interface document, section Resets, lists what
 each reset clears.
 
 What the host must do
@@ -132,8 +164,8 @@ What the host must do
 The host's command stream must follow these rules. When one is broken, the
 engine drops what it cannot use and counts it in its status words.
 
-* Issue a REF after any reset, no earlier than 100 ns after the last reset
-  has risen and before any engine traffic.
+* Issue a REF after any reset, as given in Resets, before any engine
+  traffic.
 * Run with fixed BL8. Burst chop, write CRC and data bus inversion are not
   supported.
 * Keep instruction-window writes at least 11.25 ns (nine ``phy_clk``
@@ -152,6 +184,118 @@ engine drops what it cannot use and counts it in its status words.
 The configuration window starts at bank 15, row 0x3FFFF. The window and
 register details are in the interface document.
 
+Command slots
+-------------
+
+One ``phy_clk`` cycle carries two DDR4 command slots, both captured at the
+same rising edge. Slot 0 is the first CK of the cycle and slot 1 the second,
+and the block decodes slot 0 first. The bank of a slot is ``{BG1, BG0, BA1,
+BA0}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DDR4 signal
+     - slot 0
+     - slot 1
+   * - CS_n
+     - ``cmd_cs_n[0]``
+     - ``cmd_cs_n[1]``
+   * - ACT_n
+     - ``cmd_act_n[0]``
+     - ``cmd_act_n[1]``
+   * - BG1, BG0
+     - ``cmd_bg[1]``, ``cmd_bg[0]``
+     - ``cmd_bg[3]``, ``cmd_bg[2]``
+   * - BA1, BA0
+     - ``cmd_ba[1]``, ``cmd_ba[0]``
+     - ``cmd_ba[3]``, ``cmd_ba[2]``
+   * - A17..A0 (A16 = RAS_n, A15 = CAS_n, A14 = WE_n with ACT_n high)
+     - ``cmd_addr[17:0]``, A0 in bit 0
+     - ``cmd_addr[35:18]``, A0 in bit 18
+
+For example, a RD to bank 6 (BG 01, BA 10) in slot 1 drives ``cmd_cs_n[1]``
+low, ``cmd_act_n[1]`` high, ``cmd_addr[34:32]`` (A16, A15, A14) to 101,
+``cmd_bg[3:2]`` to 01, ``cmd_ba[3:2]`` to 10 and its column on
+``cmd_addr[27:18]`` (A9..A0). The commands themselves are listed in the
+interface document, section Commands.
+
+Result data
+-----------
+
+``res_data`` carries four beat slots a ``phy_clk`` cycle, nine byte lanes of
+8 bits each. Slots 0 and 1 go out on the first CK of the cycle and are
+flagged by ``res_valid[0]``, slots 2 and 3 on the second CK with
+``res_valid[1]``. Byte lane L of slot b is ``res_data[32L+8b+7:32L+8b]``, the
+same order as a lane word of the receive fronts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - pins
+     - slot 0
+     - slot 1
+     - slot 2
+     - slot 3
+     - byte of the beat
+   * - 0
+     - ``res_data[31:0]``
+     - ``[7:0]``
+     - ``[15:8]``
+     - ``[23:16]``
+     - ``[31:24]``
+     - data bits 7..0
+   * - 1
+     - ``res_data[63:32]``
+     - ``[39:32]``
+     - ``[47:40]``
+     - ``[55:48]``
+     - ``[63:56]``
+     - data bits 15..8
+   * - L = 2..7
+     - ``res_data[32L+31:32L]``
+     - ``[32L+7:32L]``
+     - ``[32L+15:32L+8]``
+     - ``[32L+23:32L+16]``
+     - ``[32L+31:32L+24]``
+     - data bits 8L+7..8L
+   * - 8
+     - ``res_data[287:256]``
+     - ``[263:256]``
+     - ``[271:264]``
+     - ``[279:272]``
+     - ``[287:280]``
+     - Hsiao check byte of the beat's 64 data bits
+
+A BL8 burst takes four CK. When it starts on the first CK of a cycle it fills
+two cycles, and when it starts on the second CK it spreads over three, as the
+read latency puts it (interface document, section Results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - burst starts on
+     - first cycle
+     - second cycle
+     - third cycle
+   * - first CK
+     - beats 0 to 3 in slots 0 to 3, ``res_valid[1:0]`` = 11
+     - beats 4 to 7 in slots 0 to 3, ``res_valid[1:0]`` = 11
+     -
+   * - second CK
+     - beats 0 and 1 in slots 2 and 3, ``res_valid[1:0]`` = 10
+     - beats 2 to 5 in slots 0 to 3, ``res_valid[1:0]`` = 11
+     - beats 6 and 7 in slots 0 and 1, ``res_valid[1:0]`` = 01
+
+A result read of half h of vector v returns accumulators 16h to 16h+15. Beat
+i carries accumulator 16h+2i on lanes 0 to 3 and accumulator 16h+2i+1 on
+lanes 4 to 7, least significant byte on the lowest lane. For example,
+accumulator 5 of vector 0 (half 0, beat 2, bits 63..32) is on lanes 4 to 7
+of beat 2, so for a burst that starts on the first CK its least significant
+byte is ``res_data[151:144]`` in the first cycle. A status read returns
+status word i on beat i in the same way.
+
 Pins
 ----
 
@@ -168,15 +312,74 @@ west   ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,      37
        mid height
 =====  ==========================================================  ======
 
-The flow places the pins in its floorplan stage and writes the pin order
-table as ``build/icefall_ndp/floorplan/pin_order.csv``, with the side, group,
-position in the group, layer and coordinates of every pin. The table is the
-reference for the PHY owners, and it changes only with a new pin placement.
-The rule behind it is that the lane groups follow each other in lane order
-along their edge, and within each lane group the clock pin is in the middle
-of that lane's data bits. The
-``cmd_`` and ``res_`` pins lie between the host lanes and the east end of the
-north edge, close to the registers that capture and launch them.
+The pin order for the PHY owners is ``doc/pin_order.csv``. It gives every
+pin with its side, group, position in the group, layer and the coordinates
+of its centre in um, and its first line names the script that writes it.
+The floorplan stage writes the file when it places the pins, and
+``make pin_order`` copies it into ``doc/``. The floorplan check in CI fails
+when a placed pin differs from the committed file in side or layer, or by
+more than 5 nm in x or y, so a new pin placement is committed together with
+its pin order.
+
+The lane groups follow each other in lane order from west to east, and
+within each group the strobe sits in the middle of the lane's data bits, so
+that the PHY reaches both halves of the byte alike. Every host and DRAM lane
+group has the same order, shown here for ``host_lane0``. Positions count
+from the west end of the group.
+
+==========  ======================================  ============================
+position    pin                                     carries
+==========  ======================================  ============================
+0 to 15     ``host_lane0_data[0]`` to ``[15]``      beats 0 and 1 of the word
+16          ``host_lane0_valid``
+17          ``host_lane0_clk``                      the lane strobe
+18          ``host_lane0_first``
+19 to 34    ``host_lane0_data[16]`` to ``[31]``     beats 2 and 3 of the word
+==========  ======================================  ============================
+
+The pins of a group are spread evenly over the lane's share of its edge,
+about 18.9 um for a host lane and 31.6 um for a DRAM lane, all on M5. The
+group ``phy`` on the north edge runs west to east in this order, on M5:
+
+==========  =====================================================
+position    pin
+==========  =====================================================
+0, 1        ``phy_rst_n``, ``phy_clk``
+2, 3        ``cmd_cs_n[0]``, ``cmd_cs_n[1]``
+4, 5        ``cmd_act_n[0]``, ``cmd_act_n[1]``
+6 to 9      ``cmd_bg[0]`` to ``cmd_bg[3]``
+10 to 13    ``cmd_ba[0]`` to ``cmd_ba[3]``
+14 to 49    ``cmd_addr[0]`` to ``cmd_addr[35]``
+50, 51      ``res_valid[0]``, ``res_valid[1]``
+52 to 339   ``res_data[0]`` to ``res_data[287]``
+==========  =====================================================
+
+The west group is on M4 at a pitch of 1.08 um and runs from north to south:
+``scan_in[15]`` to ``scan_in[0]``, ``scan_clk``, ``scan_en``, ``test_mode``,
+``core_clk`` at mid height, ``core_rst_n``, then ``scan_out[0]`` to
+``scan_out[15]``.
+
+Crossing and latency figures
+----------------------------
+
+The specification limits every Gray pointer bus to 600 ps of datapath and
+100 ps of bit-to-bit skew. The table gives both for all 24 buses on the routed block at
+the slow corner, with only that corner loaded. The datapath runs from the
+launching register's clock pin to the first synchronizer stage. The skew is
+the spread of the bits' arrivals at the first stage, each counted from that
+stage's own clock edge, so that it holds the spread of both clock trees.
+
+.. include:: tables/gray_buses.rst
+
+The burst-to-result latency runs from the last lane word of a burst at the
+port to the write of its result into the result buffer, and the
+specification limits it to 16 ns without contention. The latency script measures it in simulation of
+the RTL over lane-to-core phases from 0 to 250 ps, which covers every phase
+because a lane cycle is 250 ps longer than a core cycle. For each phase the
+worst store counts, and the table gives the worst of those, the phase that
+gave it and the spread between the phases.
+
+.. include:: tables/latency.rst
 
 Power
 -----
@@ -189,47 +392,66 @@ SRAM figure rests on the typical-only SRAM model and is an estimate.
 The 2% is the block's share of the whole drop. The drop in the chip grid up
 to the block's power pins adds to it, so the chip level must budget for both.
 For example, if the chip allows 5% per rail from the package to every cell,
-its own grid may drop at most 3% up to this block.
+its own grid may drop at most 3% up to this block. The block's own share as
+signed off is:
+
+.. include:: tables/power.rst
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views in ``build/icefall_ndp/views/``
-from the routed block. The figures of the current views come from the third
-routed run.
+from the routed block. Every file is a copy, so the folder can be handed over
+as it is.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - contents
+     - holds
+     - leaves out
    * - ``icefall_ndp.gds``
-     - the routed block with the kit's cell layouts merged; the SRAM macros
-       are empty cells named as in the kit, to be filled at the chip level
+     - the routed block with the kit's standard-cell layouts merged, fillers
+       and taps included
+     - the SRAM layouts: the 16 macros are empty cells named as in the kit
+       (``fakeram_256x64``, ``fakeram_256x128``, ``fakeram7_64x256``), to be
+       filled at the chip level, because the kit ships no layout for them
+   * - ``icefall_ndp.odb``
+     - the routed database: technology, cell and macro abstracts, placement,
+       routing, power grid and fillers
+     - parasitics and constraints
    * - ``icefall_ndp.lef``
-     - abstract with every pin, the power mesh and each used layer blocked
-       over the die
+     - the abstract: the 304.344 x 218.7 um outline, every signal pin (M5 on
+       the north and south edges, M4 on the west), VDD and VSS on their M9
+       straps, and obstructions over the whole die on M1 to M9
+     - any routing resource over the block
    * - ``icefall_ndp_func_ss.lib``, ``icefall_ndp_func_ff.lib``
-     - timing models of the functional mode at the slow corner (0.63 V,
-       100 C) and the fast one, each written in a session of its own
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C), each written in a timing session that loaded only its
+       own corner: port setup, hold and clock-to-output, the clock tree
+       delays and the pin loads, from the routed parasitics
+     - the port driver of the block's sign-off, so the chip's own driver
+       applies; the shift mode; power; path exceptions that use ``-through``
+       or ``-to``, which makes the models tighter than the block. The arcs
+       through a macro rest on the typical-only SRAM views and are estimates.
    * - ``icefall_ndp.v``
-     - routed Verilog netlist with the scan chains stitched
+     - the routed netlist with the clock trees, repair buffers and the 16
+       stitched scan chains, and the fillers and taps as instances
+     -
    * - ``icefall_ndp.spef``
-     - parasitics extracted from the routed block
+     - the parasitics extracted from the routed block. The kit has one set of
+       extraction rules, so it serves every corner.
+     -
    * - ``icefall_ndp_func.sdc``, ``icefall_ndp_shift.sdc``
      - the constraints of both modes as they apply to the routed netlist,
-       with the lane and scan budgets resolved to the registers' clock pins
-   * - ``pin_order.csv`` (floorplan stage)
-     - see Pins
+       with propagated clocks and the lane and scan budgets resolved to the
+       registers' clock pins. They keep the block's own port driver
+       (BUFx4_ASAP7_75t_R) and 10 fF output load.
+     - a capture mode, which is not constrained
+   * - ``icefall_ndp_pin_order.csv``
+     - the pin order of the floorplan stage, equal to ``doc/pin_order.csv``
+     -
 
-The timing models are written without the port driver of the block's own
-sign-off, because a model counts its driver into every arc. The chip's
-constraints then give the real driver. The models carry the port timing,
-the clock tree delays and the pin loads. The crossings inside the block are
-closed in the block's own sign-off and need nothing from the chip
-constraints. The SRAM views of the kit are typical only, so the paths through
-a macro in both models are estimates.
-
-The Gray-bus figures come from ``make checks`` on the routed block and the
-burst-to-result latency from simulation (the specification, section Status
-of the figures).
+The timing models are written without the port driver because a model
+counts its driver into every arc. The crossings inside the block are closed
+in the block's own sign-off and need nothing from the chip constraints.

@@ -2,7 +2,9 @@
 #
 # Environment: FLOORPLAN_DEF (the DEF), LEF_FILES (optional, technology LEF
 # first), SCAN_STAGE ("stitched", the default, or "unstitched" for a DEF from
-# before the chains are stitched). Exits 1 when any target is missed.
+# before the chains are stitched), PIN_ORDER (optional, the committed pin order
+# to hold the pins to, doc/pin_order.csv by default). Exits 1 when any target
+# is missed.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow settings.tcl]
@@ -236,6 +238,69 @@ verdict north_order [expr {[lindex $host_all 0] >= $host_west - 1.0 && [lindex $
                            && [lindex $phy_all 0] > [lindex $host_all end]}] \
     [format "host lanes x %.1f..%.1f (set %.0f..%.0f), then phy_clk, cmd_ and res_ x %.1f..%.1f" \
         [lindex $host_all 0] [lindex $host_all end] $host_west $host_east [lindex $phy_all 0] [lindex $phy_all end]]
+
+# Pin order
+# Every port must stand where the committed pin order puts it, because the
+# PHY owners lay out their side from that file.
+set pin_order_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : [file join $root doc pin_order.csv]}]
+set pin_tolerance 0.005
+set ordered_pins [dict create]
+set order_problems {}
+if {[catch {open $pin_order_file} source]} {
+    lappend order_problems "cannot read $pin_order_file"
+} else {
+    set header ""
+    while {[gets $source line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {$header eq ""} {
+            set header $line
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 7} {
+            lappend order_problems "unreadable line '$line'"
+            continue
+        }
+        lassign $fields name side group position layer x y
+        dict set ordered_pins $name [list $side $layer $x $y]
+    }
+    close $source
+    if {$header ne "port,side,group,position,layer,x_um,y_um"} {
+        lappend order_problems "header '$header'"
+    }
+}
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr placed_pins
+    set name [$bterm getName]
+    if {![dict exists $ordered_pins $name]} {
+        lappend order_problems "$name not in the file"
+        continue
+    }
+    lassign [dict get $ordered_pins $name] side layer x y
+    dict unset ordered_pins $name
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} {
+        lappend order_problems "$name has no pin shape"
+        continue
+    }
+    set box [$bpin getBBox]
+    set placed_x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set placed_y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set placed_layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    set placed_side [edge_of $box]
+    if {$placed_side ne $side || $placed_layer ne $layer
+        || abs($placed_x - $x) > $pin_tolerance || abs($placed_y - $y) > $pin_tolerance} {
+        lappend order_problems [format "%s at %s %s %.3f %.3f, listed at %s %s %.3f %.3f" \
+            $name $placed_side $placed_layer $placed_x $placed_y $side $layer $x $y]
+    }
+}
+foreach name [dict keys $ordered_pins] {
+    lappend order_problems "$name listed but not a port"
+}
+verdict pin_order [expr {[llength $order_problems] == 0}] \
+    "[llength $order_problems] differences between the $placed_pins ports and [file tail $pin_order_file][expr {[llength $order_problems] ? ": [join [lrange $order_problems 0 3] {; }]" : {}}]"
 
 # Routing layers
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}

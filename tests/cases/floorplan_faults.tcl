@@ -1,7 +1,9 @@
-# Bad floorplan for the floorplan check: four faults planted in a good placed DEF
+# Bad floorplans for the floorplan check, planted in a good placed DEF
 #
-# FAULTY_INPUT_DEF is read and FAULTY_OUTPUT_DEF written. The check must report
-# pin_sides, macro_pair, halo and scan_chains as failed on the result.
+# FAULTY_INPUT_DEF is read. FAULTY_MOVED_PIN_DEF gets one pin moved along its
+# edge, which only pin_order may report. FAULTY_OUTPUT_DEF gets four more
+# faults, and the check must report pin_sides, macro_pair, halo, scan_chains
+# and pin_order as failed on it.
 
 set platform [file join $::env(FLOW_HOME) platforms asap7 lef]
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -12,6 +14,15 @@ foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5
 read_def $::env(FAULTY_INPUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The host lane 4 strobe moved east by half a pin pitch, still on its edge,
+# still among its data pins and on its layer
+set bterm [$block findBTerm host_lane4_clk]
+set box [[lindex [$bterm getBPins] 0] getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 0.264}]
+set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+place_pin -pin_name host_lane4_clk -layer M5 -location [list $x $y] -force_to_die_boundary
+write_def $::env(FAULTY_MOVED_PIN_DEF)
 
 # core_clk moved from the west edge to the north edge
 set die [$block getDieArea]
