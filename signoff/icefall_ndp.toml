@@ -96,11 +96,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches where a chain passes from one lane clock to the next; they are transparent while the clock is low and hold the bit for the next domain's edge"
 
-# Outline at RTL freeze: 304.344 x 218.70 um die, 300.02 x 214.38 um core
-[[goal]]
-figure = "die_area_um2"
-max = 66560.5
-
+# Core of the outline at RTL freeze (300.02 x 214.38 um); the die's own
+# goal is in the locked limits.
 [[goal]]
 figure = "core_area_um2"
 max = 64319.5
