@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in
-writing it and who worked from the customer's requirements and the plan
+writing it and who worked from the requirements and the plan
 alone. They ran concrete cases through it step by step and recomputed its
 budgets. Every finding below comes with the case that fails, and every fix is
 now part of the specification. A second round, after those fixes, found six

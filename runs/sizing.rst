@@ -4,7 +4,7 @@ Sizing: the MAC lane count
 The first synthesis of the whole RTL (commit be6ad3d, synthesis at SS with
 LVT, RVT and SLVT, registers kept by name) was run at the default of 32 MAC
 lanes and again at 24, to choose ``LANES`` within the 24 to 32 that the
-customer's requirements allow.
+requirements allow.
 
 =============================  ============  ============
 figure                         LANES = 32    LANES = 24
@@ -27,7 +27,7 @@ and the throughput goal of 2.1 cycles per burst holds only at 32 lanes.
 
 We keep ``LANES = 32``. The placed count of the first placement is 75,096
 cells (18,241 flops, 33,868 logic cells, 22,971 buffers and inverters, taps
-and fill not counted), against the customer's estimate of about 52,000. The
+and fill not counted), against the specification's estimate of about 52,000. The
 estimate came from 15,000 scan flops and 37,000 other cells; the design has
 about 18,000 flops, because every lane buffer, aligner queue, FIFO entry and
 the 1,024-bit store register are flops, and the placed count adds the
