@@ -8,7 +8,9 @@ module clock_mux (
 
   // test_mode is static in both modes, so a plain AND-OR cell serves and no
   // glitch-free switch is needed. The cells are instantiated to give the
-  // clock trees a fixed root that the layout scripts find by name.
+  // clock trees a fixed root that the layout scripts find by name. The AND-OR
+  // cell is the strongest of its kind at the lowest threshold, since every
+  // sink of the clock waits for it.
   logic functional_select;
 
   INVx2_ASAP7_75t_R u_select_inverter (
@@ -16,7 +18,7 @@ module clock_mux (
     .Y(functional_select)
   );
 
-  AO22x2_ASAP7_75t_R u_select_cell (
+  AO22x2_ASAP7_75t_SL u_select_cell (
     .A1(clk_func),
     .A2(functional_select),
     .B1(clk_scan),
