@@ -44,8 +44,9 @@ CLOCKS = core_clk phy_clk $(foreach side,host dram,$(foreach lane,0 1 2 3 4 5 6 
 include tools/tools.mk
 
 FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl
-FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
+FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/phy_region.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+    flow/scan_swap.tcl flow/phy_placement.tcl
+PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_procs.tcl flow/scan_stitch.tcl
 REPORT_SCRIPTS = $(FLOW_SCRIPTS) flow/report.tcl
 
 export DESIGN_TOP = $(DESIGN)
@@ -126,7 +127,7 @@ report: $(PLACE)/summary_func.txt $(PLACE)/summary_shift.txt
 
 # Clock trees, then repair at both corners in both modes
 CTS = $(BUILD)/cts
-CTS_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/cts.tcl flow/timing.tcl $(LAYOUT_HOOKS)
+CTS_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/cts.tcl flow/phy_tree.tcl flow/scan_procs.tcl flow/scan_restitch.tcl flow/timing.tcl $(LAYOUT_HOOKS)
 cts: $(CTS)/cts.odb
 
 $(CTS)/inputs.sha256: $(PLACE)/placed.odb FORCE
@@ -274,7 +275,8 @@ CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUT
 # Prints a check's table from its log, or the log's end if it has none
 show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
 
-.PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_faults
+.PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_faults \
+    hold_buffers
 checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold
 
 check_gray_buses: $(ROUTE)/final.def
@@ -291,7 +293,7 @@ check_outline: $(ROUTE)/final.def
 	@python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(ROUTE)/final.def --lef $(LEF_FILES)
 
 check_scan_shift: $(ROUTE)/final.def
-	@SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/check_scan_shift.sh $(ROUTE)/final.v $(PLACE)/scan_chains.csv $(CHECKS)/scan_shift
+	@SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/check_scan_shift.sh $(ROUTE)/final.v $(CTS)/scan_chains.csv $(CHECKS)/scan_shift
 
 # One set of extraction rules serves both corners, so both read the same SPEF.
 check_lane_hold: $(ROUTE)/final.def
@@ -299,6 +301,14 @@ check_lane_hold: $(ROUTE)/final.def
 	@LANE_HOLD_DEF=$(ROUTE)/final.def LANE_HOLD_SPEF_SS=$(ROUTE)/final.spef LANE_HOLD_SPEF_FF=$(ROUTE)/final.spef \
 	    $(LAYOUT) scripts/check_lane_hold.tcl > $(CHECKS)/lane_hold.log 2>&1; status=$$?; \
 	    grep -E '^(SS|FF) |^wires|^LANE HOLD' $(CHECKS)/lane_hold.log || tail -20 $(CHECKS)/lane_hold.log; exit $$status
+
+# Hold buffers by what they feed, after the tree stage and after routing
+hold_buffers: $(ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@status=0; for database in cts/cts route/final; do \
+	    log=$(CHECKS)/hold_buffers_$${database%/*}.log; \
+	    INPUT_DB=$(BUILD)/$$database.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $$log 2>&1 || status=1; \
+	    $(call show_check,$$log,^Hold buffers); done; exit $$status
 
 check_reset_outputs:
 	@SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/check_reset_outputs.sh $(CHECKS)/reset_outputs
@@ -317,9 +327,11 @@ check_faults: $(ROUTE)/final.def
 	python3 tests/cases/outline_faults.py $(ROUTE)/final.def $(FAULTS)/outline.def
 	scripts/expect_failure.sh $(FAULTS)/outline.log '^OUTLINE FAIL' \
 	    python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(FAULTS)/outline.def --lef $(LEF_FILES)
-	python3 tests/cases/scan_chain_cut.py $(ROUTE)/final.v $(PLACE)/scan_chains.csv $(FAULTS)/scan_cut.v
+	scripts/expect_failure.sh $(FAULTS)/hold_buffer_open.log '^HOLD BUFFERS FAIL: 1 hold buffers' \
+	    env CHECK_CASE=tests/cases/hold_buffer_open.tcl INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl
+	python3 tests/cases/scan_chain_cut.py $(ROUTE)/final.v $(CTS)/scan_chains.csv $(FAULTS)/scan_cut.v
 	SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/scan_shift.log 'SCAN SHIFT FAIL: 1 of 16 chains' \
-	    scripts/check_scan_shift.sh $(FAULTS)/scan_cut.v $(PLACE)/scan_chains.csv $(FAULTS)/scan_shift
+	    scripts/check_scan_shift.sh $(FAULTS)/scan_cut.v $(CTS)/scan_chains.csv $(FAULTS)/scan_shift
 	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs.log 'RESET OUTPUTS FAIL: a control output' \
 	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs +stop_phy_clk
 

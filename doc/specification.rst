@@ -110,8 +110,25 @@ Every functional clock passes through a ``clock_mux`` wrapper that selects
 ``u_core_clock_mux``, ``u_phy_clock_mux``, ``g_host_lane[0..8].u_clock_mux``
 and ``g_dram_lane[0..8].u_clock_mux``, and the tree of each clock starts at
 its output. The kit has no two-input mux, so the wrapper is an inverter on
-``test_mode`` and an AND-OR cell (AO22x2). This is not a glitch-free switch,
+``test_mode`` and an AND-OR cell (AO22x2, the SLVT cell, since every sink of
+the clock waits for it). This is not a glitch-free switch,
 and it does not need to be one, because ``test_mode`` is static in both modes.
+
+The ``phy_clk`` tree is built by plan rather than left to the tree
+builder, which gave it four buffer levels and 50-sink leaves with 170 ps
+slews even with the domain packed into its region. Its 2,175 sinks lie in
+the PHY region, 199 by 26 um. A BUFx24 root stands beside the mux at the
+pin and drives a trunk to eight BUFx16f spines, each at the centre of one
+eighth of the sinks taken west to east (272 each). The trunk runs up to
+150 um, so it is routed on M6 and M7 at twice the width and spacing. Under
+each spine the tree builder makes leaf clusters of at most 24 sinks within
+20 um, about 12 BUFx12f leaves a spine. That is three buffer levels after
+the mux. At SS with derates, on placement parasitics, the stages of the
+latest sink take 2 ps from the port to the mux, 25 ps in the mux (the SLVT
+AO22x2 of the wrapper, against 40 ps for the RVT cell), 29 ps in the root,
+59 ps in the trunk wire and a spine, and 30 ps in a leaf: 145 ps against the
+limit of 150 ps. The phy_clk tree is built ahead of the other trees, so that
+the ``scan_clk`` tree is balanced against its real latency behind the mux.
 
 Clock gates are used only through the ``clock_gate`` wrapper, an integrated
 clock gate whose test enable is tied to ``scan_en``. A gated register
@@ -132,6 +149,18 @@ Scan capture is not a supported mode. The RTL has 16 scan inputs and outputs
 with the outputs tied low, and the flow stitches 16 chains in layout. In
 ``test_mode`` every ``reset_sync`` holds its output released, so the reset
 logic does not disturb the shift.
+
+The chains follow the clock domains. Thirteen chains of equal length hold the
+core flops, one holds the ``phy_clk`` flops, one the nine host lanes and one
+the nine DRAM lanes, with a lockup latch on the clock of the lane before
+wherever a chain passes to the next lane. A synchronizer's first stage is
+always followed by its own second stage, and no chain ends on a register that
+the crossing rules watch. Placement stitches the chains by location, before
+any clock tree exists. Once the trees are built they are stitched again in
+the order of the tree's leaf buffers, so that the flops of one leaf follow
+each other and a scan link rarely spans two leaves. That takes the scan
+links from about 3,300 hold buffers to 300 (run record "Scan chains in leaf
+order").
 
 Resets
 ------
@@ -1236,8 +1265,9 @@ first floorplan uses a die of 304.29 x 218.70 um with a core of
 The pins need about 656 places on the north edge (nine host lanes of 35 pins,
 48 command pins, 290 result pins and three clock and reset pins), 316 on the
 south edge and 37 on the west edge. The densest stretch holds the command,
-result and ``phy_clk`` pins, about 340 between x 180 and 280 um, which gives
-each pin about 0.29 um or six M5 tracks.
+result and ``phy_clk`` pins, 340 between x 182 and 294 um, which gives each
+pin about 0.33 um or seven M5 tracks. ``doc/pin_order.csv`` lists every pin
+with its place, and the floorplan check holds the layout to it.
 
 Floorplan
 ---------
@@ -1246,17 +1276,19 @@ The floorplan follows the data flow from the edges inward. The host front
 sits under its lanes on the north edge and the DRAM front over its lanes on
 the south edge, so every lane buffer is under its own pins and the 18 lane
 trees stay small. The weight banks lie under the MAC array, and the result
-macros lie between the MAC array and the ``res_`` pins.
+macros lie between the MAC array and the PHY region under the ``cmd_`` and
+``res_`` pins.
 
 .. code-block:: text
 
-   north pins: host lanes 0..8 (x 10..180)        phy_clk, cmd_, res_ (x 180..280)
-   y 202 +------------------------------------------------------------------------+
-         | host lane buffers, aligner, SEC-DED       | capture, decode, launch    |  host band, 16 um
-   y 186 | [INS0|INS1]  host data  [RES0|RES1]  [RES2|RES3]                       |  north macros, 47 um
-   y 139 | sequencer  config  router  MAC array  result encode, return FIFO       |  core band, 35 um
-   y 104 | [OPD0|OPD1]  [W0|W1]  [W2|W3]  [W4|W5]  [W6|W7]                        |  south macros, 84 um
-   y  20 | DRAM lane buffers, aligner, SEC-DED                                    |  DRAM band, 20 um
+   north pins: host lanes 0..8 (x 10..180)    phy_rst_n, cmd_, res_, phy_clk in the middle (x 182..294)
+   y 216 +------------------------------------------------------------------------+
+         | host lane buffers,   | PHY region: pin registers in the top rows,      |  26 um
+         | aligner, SEC-DED     | phy_clk domain and return FIFO (x 103..302)     |
+   y 188 | [INS0|INS1]  host data  [RES0|RES1]  [RES2|RES3]                       |  north macros, 47 um
+   y 141 | sequencer  config  router  MAC array  result encode, store register    |  core band, 35 um
+   y 106 | [OPD0|OPD1]  [W0|W1]  [W2|W3]  [W4|W5]  [W6|W7]                        |  south macros, 84 um
+   y  22 | DRAM lane buffers, aligner, SEC-DED                                    |  DRAM band, 20 um
    y   0 +------------------------------------------------------------------------+
    west pins: core_clk, core_rst_n, scan (mid height)      south pins: DRAM lanes 0..8
 
@@ -1268,24 +1300,51 @@ macros lie between the MAC array and the ``res_`` pins.
    * - fronts in the edge bands
      - each lane buffer under its own pins, short lane trees, and the input
        budget spent on the pin path
-   * - capture, decode and launch at x 180 to 280
-     - the ``phy_clk`` port budget leaves about 30 um between pin and register
-   * - result row from x 90 to the east edge
-     - under the ``res_`` pins, so the macro read, the encoders and the
-       return FIFO are short to the launch stage
+   * - PHY region over the result row
+     - the ``phy_clk`` tree must stay under 150 ps, so its 2,175 registers
+       are kept in one band instead of spreading into the core band
+   * - ``cmd_`` capture and ``res_`` launch registers beside their pins
+     - the port budgets leave 410 ps inside the block, and a register at
+       the pin spends none of it on wire
+   * - ``phy_clk`` in the middle of its pin group, mux beside the pin
+     - the tree starts at the centre of the PHY region, not at one corner
+   * - result row from x 105 to the east edge
+     - under the PHY region, so the macro read, the encoders and the return
+       FIFO are short to the launch stage
    * - weight banks under the MAC array
      - one 256-bit row a cycle into the MAC array, and LDW data from the
        DRAM front below
-   * - operand bank at the west end of the south row
-     - next to the weights for MACO and near the sequencer, with host
-       operand data reaching it through the core band
+   * - operand bank in the middle of the south row
+     - next to the weights for MACO, with host operand data reaching it
+       through the core band
    * - instruction pair at the north-west
      - between the host front that writes it and the sequencer that reads it
-   * - about 40 um free between the instruction pair and the result row
-     - room for the host front's data on its way to the core band
    * - core clock and scan pins on the west edge, mid height
      - the core band is at mid height, and the core tree reaches both macro
        rows from there
+
+The PHY region holds every ``phy_clk`` register, every register of the
+return path and the logic in front of them, back to the registers that
+launch into it. The floorplan finds these cells in the timing graph, because
+flat synthesis keeps module names on registers only: 18,302 cells of
+3,101 um2, the flops counted at the size of their scan twins. At the
+placement density of 0.60 they need 5,168 um2. The region spans the result
+row, from the row's west halo at x 103.2 um to the core's east edge
+(199.0 um), so it is 26.2 um deep, 97 rows, and the result macros sit 2 um
+under it. The region steers global placement only. Legalization keeps every
+cell outside a region's group out of the region, so the clock, hold and
+repair buffers of its nets would land beyond its edge, and the flow drops
+the region once the cells are placed. The floorplan check holds every
+``phy_clk`` register inside it, within 2 um of its edge.
+
+The ``cmd_`` capture registers, the ``res_`` launch registers with their
+output inverters, the port buffers of both and the ``phy_clk`` mux (968
+cells) are packed into the top 24 rows under their pins, about 55% full, so
+that the later stages find room for their buffers. A few sites east of the
+mux are kept clear for the root of the ``phy_clk`` tree. Each of these cells
+must lie within 15 um of its pin, measured along both axes from pin centre
+to cell centre. The floorplan check in CI holds that limit on the placed
+design.
 
 Each ``[A|B]`` is a mirrored pair. A is mirrored (MY) and B is in R0, so their
 west-edge M4 pins face a shared channel, and the address, data and output
@@ -1355,6 +1414,11 @@ netlists, coverage (99.5% of lines, 99.0% of branches), the mutant analysis
 and the match of the routed netlist with the RTL. A later change to the RTL
 needs a reason from a report, a review or a failing test, given in its
 commit, and CI runs coverage on every landing.
+
+One change was made after the freeze, for the failing ``phy_clk`` tree
+check: the clock mux wrapper instantiates the SLVT AO22x2 in place of the
+RVT one. The function is unchanged, and the equivalence proof and the
+testbench cover it like any other change.
 
 The outline joins the targets at the freeze. Sign-off's goals bound the die
 to 66,560 um2 and the core to 64,319 um2, the 304.34 x 218.70 um die and

@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 50
 set clock_max_slew 60
+source $::env(FLOW_DIR)/phy_tree.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr root_only \
     {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
 
@@ -131,12 +132,14 @@ foreach mux [$block getInsts] {
     }
     if {[llength $loads] != 1} continue
     set root [lindex $loads 0]
-    if {![string match BUF* [[$root getMaster] getName]]} continue
+    if {![string match BUF* [[$root getMaster] getName]] || [$root getPlacementStatus] eq "FIRM"} continue
     lassign [$root getLocation] old_x old_y
     $root setLocation {*}[$mux getLocation]
     puts [format "tree root: %s beside %s, moved %.1f um" [$root getName] [$mux getName] \
         [expr {(abs($old_x - [lindex [$mux getLocation] 0]) + abs($old_y - [lindex [$mux getLocation] 1])) / double($dbu)}]]
 }
+
+source $::env(FLOW_DIR)/scan_restitch.tcl
 global_connect
 detailed_placement
 

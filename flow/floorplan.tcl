@@ -49,6 +49,7 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+source $::env(FLOW_DIR)/phy_region.tcl
 source $::env(FLOW_DIR)/macros.tcl
 source $::env(FLOW_DIR)/pins.tcl
 
@@ -58,6 +59,9 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 
 source $::env(FLOW_DIR)/pdn.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
+set_dont_use $dont_use_cells
+buffer_ports -buffer_cell $port_buffer
+source $::env(FLOW_DIR)/phy_placement.tcl
 
 write_db $::env(STAGE_DIR)/floorplan.odb
 write_def $::env(STAGE_DIR)/floorplan.def

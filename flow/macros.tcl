@@ -3,7 +3,7 @@
 # Each pair is mirrored so that the west-edge pins of both macros face one
 # shared channel: the west macro of a pair is flipped (MY), the east one is R0.
 # The north row holds the instruction pair at the west end and the result pairs
-# at the east end, under the res_ pins. The south row holds the operand pair and
+# at the east end, under the PHY region. The south row holds the operand pair and
 # the four weight banks, under the MAC array.
 
 set block [ord::get_db_block]
@@ -52,10 +52,11 @@ lassign [macro_size [lindex $instruction 0]] instruction_width instruction_heigh
 set y [expr {$core_y1 - $host_band - $instruction_height}]
 place_pair {*}$instruction [expr {$core_x0 + $instruction_row_west}] $y $instruction_channel
 
-# Result pairs back to back from the east edge, since their outer edges have no pins
+# Result pairs back to back from the east edge, since their outer edges have no
+# pins, right under the PHY region
 lassign [macro_size [lindex $result 0]] result_width result_height
 set pair_width [expr {2 * $result_width + $result_channel}]
-set y [expr {$core_y1 - $host_band - $result_height}]
+set y [expr {$core_y1 - $phy_band - $macro_halo - $result_height}]
 set x [expr {$core_x1 - 2 * $pair_width - 2 * $macro_halo}]
 place_pair [lindex $result 0] [lindex $result 1] $x $y $result_channel
 place_pair [lindex $result 2] [lindex $result 3] [expr {$x + $pair_width + 2 * $macro_halo}] $y $result_channel

@@ -1,6 +1,7 @@
 # Pin placement by side, from the port names
 #
-# North: host_rst_n, host lanes 0..8, then phy_rst_n, phy_clk, cmd_ and res_.
+# North: host_rst_n, host lanes 0..8, then phy_rst_n, cmd_ and res_ with
+# phy_clk in their middle.
 # South: dram_rst_n and DRAM lanes 0..8. West, at mid height: core clock,
 # reset and the scan ports. Each lane's strobe sits in the middle of its 32
 # data bits, with valid and first on either side, so that the PHY routes the
@@ -54,10 +55,13 @@ for {set lane 0} {$lane < 9} {incr lane} {
     place_row [lane_pins host_lane$lane] $x0 [expr {$x0 + $lane_width}] $north_y $pin_layer_vertical north host_lane$lane
 }
 
-set phy_pins {phy_rst_n phy_clk}
+# phy_clk stands in the middle of its group, so that its tree starts at the
+# centre of the PHY region rather than at one corner of it.
+set phy_pins {phy_rst_n}
 foreach {name width} {cmd_cs_n 2 cmd_act_n 2 cmd_bg 4 cmd_ba 4 cmd_addr 36 res_valid 2 res_data 288} {
     lappend phy_pins {*}[bus_bits $name $width]
 }
+set phy_pins [linsert $phy_pins [expr {([llength $phy_pins] + 1) / 2}] phy_clk]
 place_row $phy_pins $phy_pin_west [expr {$die_width - $east_pin_margin}] $north_y $pin_layer_vertical north phy
 
 # South edge

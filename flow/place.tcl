@@ -1,4 +1,4 @@
-# Placement: port buffers, timing-driven global placement, scan stitching,
+# Placement: timing-driven global placement, scan stitching,
 # design repair and detailed placement
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -14,9 +14,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # will use rather than the platform's average.
 set_wire_rc -clock -layer $clock_wire_layer
 
-buffer_ports -buffer_cell $port_buffer
-
 global_placement -timing_driven -density $place_density
+
+# The PHY region has done its work once the cells are placed. Legalization
+# keeps every cell outside a group out of a region, so the clock, hold and
+# repair buffers of its nets would land beyond its edge.
+set phy_region [[ord::get_db_block] findRegion phy_region]
+foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] eq $phy_region} {
+        odb::dbGroup_destroy $group
+    }
+}
+odb::dbRegion_destroy $phy_region
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

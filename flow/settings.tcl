@@ -25,6 +25,12 @@ set host_lane_span {10.0 180.0}
 set phy_pin_west 182.0
 set east_pin_margin 10.0
 set west_pin_pitch 1.08
+# PHY pin registers: rows under the pins, how full they get, and reach
+set phy_pin_rows 24
+set phy_pin_fill 0.55
+set phy_pin_reach 12.0
+set phy_root_clearance 3.0
+set phy_root_rows 6
 
 # Power grid
 set rail_width 0.018
@@ -59,3 +65,9 @@ set setup_margin 0
 
 # Clock trees
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set phy_root_buffer BUFx24_ASAP7_75t_SL
+set phy_tree_buffer BUFx16f_ASAP7_75t_SL
+set phy_trunk_layers M6-M7
+set phy_tree_spines 8
+set phy_tree_cluster 24
+set phy_tree_cluster_diameter 20

@@ -21,6 +21,7 @@ route-third            routed       +60.8       0         +10.6     0          0
 signoff-third          sign-off     +60.3       0         +9.9      0          0      SIGNOFF PASS                `signoff_third`_
 mutants-second         bench        n/a         n/a       n/a       n/a        n/a    29 of 30, 17 of 20          `mutants`_
 mutants-third          bench        n/a         n/a       n/a       n/a        n/a    29 of 30, 19 of 20          `mutants`_
+trial-restitch         routed       +35.9       0         +10.2     0          0      86,800 cells, 55.0%         `hold_restitch`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 The hold figure of signoff-first is the shift mode's (s); func hold was
@@ -37,3 +38,4 @@ The hold figure of signoff-first is the shift mode's (s); func hold was
 .. _route_third: route_third.rst
 .. _signoff_third: signoff_third.rst
 .. _mutants: mutants.rst
+.. _hold_restitch: hold_restitch.rst

@@ -302,6 +302,133 @@ foreach name [dict keys $ordered_pins] {
 verdict pin_order [expr {[llength $order_problems] == 0}] \
     "[llength $order_problems] differences between the $placed_pins ports and [file tail $pin_order_file][expr {[llength $order_problems] ? ": [join [lrange $order_problems 0 3] {; }]" : {}}]"
 
+# PHY region and the registers at the PHY pins
+# Every phy_clk register lies in the PHY region, above the result row and no
+# further west than its west halo, and every cmd_ capture and res_ launch
+# register, with the buffers and inverters between it and its pin, lies
+# within the reach that the specification gives. The region itself steers
+# global placement only, so the registers are found by their clock: the
+# phy_clk mux, through the buffers of its tree.
+set phy_pin_limit 15.0
+set result_top 0
+set result_west 1e18
+foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "fakeram7_64x256"} {
+        set result_top [expr {max($result_top, [[$macro getBBox] yMax])}]
+        set result_west [expr {min($result_west, [[$macro getBBox] xMin])}]
+    }
+}
+set region_south [expr {$result_top + $halo}]
+set region_west [expr {$result_west - $halo}]
+proc phy_clocked {net} {
+    global phy_clock_nets
+    if {[info exists phy_clock_nets([$net getName])]} {
+        return $phy_clock_nets([$net getName])
+    }
+    set result 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match u_phy_clock_mux.* [$inst getName]]} {
+            set result 1
+        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set result [phy_clocked [[$inst findITerm A] getNet]]
+        }
+    }
+    set phy_clock_nets([$net getName]) $result
+    return $result
+}
+set phy_region_tolerance 2.0
+set phy_registers 0
+set strays {}
+set farthest_out 0.0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL" || ![phy_clocked [$clock getNet]]} continue
+    incr phy_registers
+    set box [$inst getBBox]
+    set out [um [expr {max(0, $region_south - [$box yMin], $region_west - [$box xMin])}]]
+    set farthest_out [expr {max($farthest_out, $out)}]
+    if {$out > $phy_region_tolerance} {
+        lappend strays [$inst getName]
+    }
+}
+verdict phy_region [expr {$phy_registers > 0 && [llength $strays] == 0}] \
+    [format "%d phy_clk registers in the PHY region (x from %.1f, y from %.1f), the farthest %.1f um beyond its edge (at most %.0f)%s" \
+        $phy_registers [um $region_west] [um $region_south] $farthest_out $phy_region_tolerance \
+        [expr {[llength $strays] ? ", [llength $strays] further such as [lindex $strays 0]" : ""}]]
+
+proc driver_term {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set pin_cells 0
+set far {}
+set unfound {}
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(cmd|res)_} $name] || [$bterm getNet] eq "NULL"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set chain {}
+    set register ""
+    if {[string match cmd_* $name]} {
+        set pending [[$bterm getNet] getITerms]
+        while {[llength $pending]} {
+            set iterm [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend chain $inst
+                set register $inst
+            } elseif {[regexp {^(BUF|HB)} $master] && ![string match hold* [$inst getName]]} {
+                lappend chain $inst
+                lappend pending {*}[[[$inst findITerm Y] getNet] getITerms]
+            }
+        }
+    } else {
+        set driver [driver_term [$bterm getNet]]
+        while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            set inst [$driver getInst]
+            if {![string match hold* [$inst getName]]} {
+                lappend chain $inst
+            }
+            set driver [driver_term [[$inst findITerm A] getNet]]
+        }
+        if {$driver ne "NULL" && [string match SDF* [[[$driver getInst] getMaster] getName]]} {
+            set register [$driver getInst]
+            lappend chain $register
+        }
+    }
+    if {$register eq ""} {
+        lappend unfound $name
+        continue
+    }
+    foreach inst $chain {
+        incr pin_cells
+        set box [$inst getBBox]
+        set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $phy_pin_limit} {
+            lappend far "[$inst getName] [format %.1f $distance] um from $name"
+        }
+    }
+}
+verdict phy_pin_cells [expr {$pin_cells > 0 && [llength $far] == 0 && [llength $unfound] == 0}] \
+    [format "%d cells between the cmd_ and res_ pins and their registers, at most %.1f um from the pin (limit %.0f)%s%s" \
+        $pin_cells $farthest $phy_pin_limit \
+        [expr {[llength $unfound] ? ", no register found for [llength $unfound] ports such as [lindex $unfound 0]" : ""}] \
+        [expr {[llength $far] ? ": [join [lrange $far 0 3] {; }]" : ""}]]
+
 # Routing layers
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set top_index [lsearch $layer_order $top_signal_layer]

@@ -34,10 +34,10 @@ if [[ $status -ne 1 ]]; then
     echo "floorplan faults: the check exited $status on the faulty DEF, expected 1"
     exit 1
 fi
-for item in pin_sides macro_pair halo scan_chains pin_order; do
+for item in pin_sides macro_pair halo scan_chains pin_order phy_region phy_pin_cells; do
     if ! grep -q "^FAIL  $item " "$work/check.log"; then
         echo "floorplan faults: $item was not reported"
         exit 1
     fi
 done
-echo "floorplan faults: the moved pin alone and all five planted faults were reported"
+echo "floorplan faults: the moved pin alone and all seven planted faults were reported"

@@ -44,7 +44,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the 16 scan chains are stitched by location after global placement"
+reason = "the 16 scan chains are stitched by location after global placement and again in clock tree leaf order after the trees are built"
 
 # Clock-domain crossings
 [[crossing]]

@@ -1,9 +1,9 @@
 # Bad floorplans for the floorplan check, planted in a good placed DEF
 #
 # FAULTY_INPUT_DEF is read. FAULTY_MOVED_PIN_DEF gets one pin moved along its
-# edge, which only pin_order may report. FAULTY_OUTPUT_DEF gets four more
-# faults, and the check must report pin_sides, macro_pair, halo, scan_chains
-# and pin_order as failed on it.
+# edge, which only pin_order may report. FAULTY_OUTPUT_DEF gets five more
+# faults, and the check must report pin_sides, macro_pair, halo, scan_chains,
+# pin_order, phy_region and phy_pin_cells as failed on it.
 
 set platform [file join $::env(FLOW_HOME) platforms asap7 lef]
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -60,5 +60,21 @@ set net [[$block findBTerm {scan_in[3]}] getNet]
 foreach iterm [$net getITerms] {
     $iterm disconnect
 }
+
+# The launch register of res_data[0] moved to the middle of the die, which
+# also takes a member of the PHY region out of its box
+set driver [[$block findBTerm {res_data[0]}] getNet]
+while {1} {
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+        }
+    }
+    if {[string match SDF* [[$inst getMaster] getName]]} break
+    set driver [[$inst findITerm A] getNet]
+}
+set die [$block getDieArea]
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {[$die dx] / 2}] [expr {[$die dy] / 2}]
 
 write_def $::env(FAULTY_OUTPUT_DEF)
