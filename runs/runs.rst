@@ -22,6 +22,9 @@ signoff-third          sign-off     +60.3       0         +9.9      0          0
 mutants-second         bench        n/a         n/a       n/a       n/a        n/a    29 of 30, 17 of 20          `mutants`_
 mutants-third          bench        n/a         n/a       n/a       n/a        n/a    29 of 30, 19 of 20          `mutants`_
 trial-restitch         routed       +35.9       0         +10.2     0          0      86,800 cells, 55.0%         `hold_restitch`_
+trial-region-builder   clock tree   -9.7 est.   -62.8     n.a.      n/a        n/a    phy_clk 231-286 (builder)   `route_fourth`_
+trial-plan             clock tree   +40.7 est.  0         +14.8     n/a        n/a    phy_clk 119-179, est.       `route_fourth`_
+route-fourth           routed       +59.4       0         +10.6     0          0      phy_clk 107-145 at CTS      `route_fourth`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 The hold figure of signoff-first is the shift mode's (s); func hold was
@@ -39,3 +42,4 @@ The hold figure of signoff-first is the shift mode's (s); func hold was
 .. _signoff_third: signoff_third.rst
 .. _mutants: mutants.rst
 .. _hold_restitch: hold_restitch.rst
+.. _route_fourth: route_fourth.rst
