@@ -303,8 +303,9 @@ Pins
 edge   pins                                                        count
 =====  ==========================================================  ======
 north  ``host_rst_n`` at about x 5 um, host lanes 0 to 8 from      656
-       about x 10 to 180 um, then ``phy_rst_n``, ``phy_clk``,
-       ``cmd_*`` and ``res_*`` from about x 182 to 294 um
+       about x 10 to 180 um, then ``phy_rst_n``, ``cmd_*`` and
+       ``res_*`` with ``phy_clk`` in their middle, from about x 182
+       to 294 um
 south  ``dram_rst_n`` at about x 5 um, DRAM lanes 0 to 8 from      316
        about x 10 to 294 um
 west   ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,      37
@@ -344,14 +345,16 @@ group ``phy`` on the north edge runs west to east in this order, on M5:
 ==========  =====================================================
 position    pin
 ==========  =====================================================
-0, 1        ``phy_rst_n``, ``phy_clk``
-2, 3        ``cmd_cs_n[0]``, ``cmd_cs_n[1]``
-4, 5        ``cmd_act_n[0]``, ``cmd_act_n[1]``
-6 to 9      ``cmd_bg[0]`` to ``cmd_bg[3]``
-10 to 13    ``cmd_ba[0]`` to ``cmd_ba[3]``
-14 to 49    ``cmd_addr[0]`` to ``cmd_addr[35]``
-50, 51      ``res_valid[0]``, ``res_valid[1]``
-52 to 339   ``res_data[0]`` to ``res_data[287]``
+0           ``phy_rst_n``
+1, 2        ``cmd_cs_n[0]``, ``cmd_cs_n[1]``
+3, 4        ``cmd_act_n[0]``, ``cmd_act_n[1]``
+5 to 8      ``cmd_bg[0]`` to ``cmd_bg[3]``
+9 to 12     ``cmd_ba[0]`` to ``cmd_ba[3]``
+13 to 48    ``cmd_addr[0]`` to ``cmd_addr[35]``
+49, 50      ``res_valid[0]``, ``res_valid[1]``
+51 to 169   ``res_data[0]`` to ``res_data[118]``
+170         ``phy_clk``, at x 238.3 um, the middle of the group
+171 to 339  ``res_data[119]`` to ``res_data[287]``
 ==========  =====================================================
 
 The west group is on M4 at a pitch of 1.08 um and runs from north to south:
