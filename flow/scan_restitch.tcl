@@ -114,15 +114,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         error "scan restitch: scan_out\[$chain\] is not driven through a buffer or inverter"
     }
     if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
-        set old_net [$port getNet]
-        $port disconnect
-        lappend loose [$old_net getName]
-        set net [odb::dbNet_create $block scan_out_leaf_order_$chain]
-        $port connect $net
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_out_leaf_order_$chain]
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[[$driver getInst] getLocation]
+        set inverter [$driver getInst]
+        set feed [[$inverter findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] scan_out_buffer_leaf_order_$chain]
+        $buffer setLocation {*}[$inverter getLocation]
         $buffer setPlacementStatus PLACED
+        odb::dbInst_destroy $inverter
+        [$buffer findITerm Y] connect [$port getNet]
+        if {$feed ne "NULL"} {
+            lappend loose [$feed getName]
+        }
         continue
     }
     set input [[$driver getInst] findITerm A]
