@@ -117,7 +117,7 @@ and it does not need to be one, because ``test_mode`` is static in both modes.
 The ``phy_clk`` tree is built by plan rather than left to the tree
 builder, which gave it four buffer levels and 50-sink leaves with 170 ps
 slews even with the domain packed into its region. Its 2,175 sinks lie in
-the PHY region, 199 by 26 um. A BUFx24 root stands beside the mux at the
+the PHY region, 152 by 34 um. A BUFx24 root stands beside the mux at the
 pin and drives a trunk to eight BUFx16f spines, each at the centre of one
 eighth of the sinks taken west to east (272 each). The trunk runs up to
 150 um, so it is routed on M6 and M7 at twice the width and spacing. Under
@@ -1283,10 +1283,11 @@ macros lie between the MAC array and the PHY region under the ``cmd_`` and
 
    north pins: host lanes 0..8 (x 10..180)    phy_rst_n, cmd_, res_, phy_clk in the middle (x 182..294)
    y 216 +------------------------------------------------------------------------+
-         | host lane buffers,   | PHY region: pin registers in the top rows,      |  26 um
-         | aligner, SEC-DED     | phy_clk domain and return FIFO (x 103..302)     |
-   y 188 | [INS0|INS1]  host data  [RES0|RES1]  [RES2|RES3]                       |  north macros, 47 um
-   y 141 | sequencer  config  router  MAC array  result encode, store register    |  core band, 35 um
+         | host lane buffers,         | PHY region: pin registers in the top      |  34 um
+         | aligner, SEC-DED           | rows, phy_clk domain, return FIFO         |
+         |                            | (x 150..302)                              |
+   y 180 | [INS0|INS1]  host data  [RES0|RES1]  [RES2|RES3]                       |  north macros, 47 um
+   y 133 | sequencer  config  router  MAC array  result encode, store register    |  core band, 27 um
    y 106 | [OPD0|OPD1]  [W0|W1]  [W2|W3]  [W4|W5]  [W6|W7]                        |  south macros, 84 um
    y  22 | DRAM lane buffers, aligner, SEC-DED                                    |  DRAM band, 20 um
    y   0 +------------------------------------------------------------------------+
@@ -1328,10 +1329,12 @@ return path and the logic in front of them, back to the registers that
 launch into it. The floorplan finds these cells in the timing graph, because
 flat synthesis keeps module names on registers only: 18,302 cells of
 3,101 um2, the flops counted at the size of their scan twins. At the
-placement density of 0.60 they need 5,168 um2. The region spans the result
-row, from the row's west halo at x 103.2 um to the core's east edge
-(199.0 um), so it is 26.2 um deep, 97 rows, and the result macros sit 2 um
-under it. The region steers global placement only. Legalization keeps every
+placement density of 0.60 they need 5,168 um2. The region runs from
+x 150 um, 32 um west of the PHY pins, to the core's east edge (152.2 um), so
+it is 34.0 um deep, 126 rows, and the result macros sit 2 um under it. A
+region over the whole result row (from x 103 um, 26 um deep) let the command
+decoder's registers settle 130 um west of the ``phy_clk`` pin, and the routed
+tree reached 155 ps (run record "Fourth routed run"). The region steers global placement only. Legalization keeps every
 cell outside a region's group out of the region, so the clock, hold and
 repair buffers of its nets would land beyond its edge, and the flow drops
 the region once the cells are placed. The floorplan check holds every

@@ -58,15 +58,13 @@ foreach name [dict keys $phy_members] {
 }
 
 # Size and place
-# The region spans the result row from its west halo to the core's east edge
-# and is as deep as the members need at the placement density, in whole rows.
+# The region runs from phy_region_west to the core's east edge, over the
+# result row, and is as deep as the members need at the placement density,
+# in whole rows.
 set core [$block getCoreArea]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set result_master [[ord::get_db] findMaster fakeram7_64x256]
-set result_width [expr {[$result_master getWidth] / double($dbu)}]
-set result_row_width [expr {2 * (2 * $result_width + $result_channel) + 2 * $macro_halo}]
-set phy_region_x0 [expr {$core_x1 - $result_row_width - $macro_halo}]
+set phy_region_x0 $phy_region_west
 set phy_region_width [expr {$core_x1 - $phy_region_x0}]
 set phy_band [expr {$row_height * ceil($phy_area / $place_density / $phy_region_width / $row_height)}]
 set phy_band [expr {max($phy_band, $host_band)}]

@@ -25,6 +25,10 @@ set host_lane_span {10.0 180.0}
 set phy_pin_west 182.0
 set east_pin_margin 10.0
 set west_pin_pitch 1.08
+# PHY region: from 32 um west of the PHY pins to the east edge. Spanning the
+# whole result row it put the command decoder 130 um west of the phy_clk pin
+# and the tree at 155 ps (run record of the fourth routed run).
+set phy_region_west 150.0
 # PHY pin registers: rows under the pins, how full they get, and reach
 set phy_pin_rows 24
 set phy_pin_fill 0.55

@@ -304,7 +304,7 @@ verdict pin_order [expr {[llength $order_problems] == 0}] \
 
 # PHY region and the registers at the PHY pins
 # Every phy_clk register lies in the PHY region, above the result row and no
-# further west than its west halo, and every cmd_ capture and res_ launch
+# further west than the region's west edge, and every cmd_ capture and res_ launch
 # register, with the buffers and inverters between it and its pin, lies
 # within the reach that the specification gives. The region itself steers
 # global placement only, so the registers are found by their clock: the
@@ -319,7 +319,7 @@ foreach macro $macros {
     }
 }
 set region_south [expr {$result_top + $halo}]
-set region_west [expr {$result_west - $halo}]
+set region_west [expr {round($phy_region_west * $dbu)}]
 proc phy_clocked {net} {
     global phy_clock_nets
     if {[info exists phy_clock_nets([$net getName])]} {
