@@ -74,7 +74,7 @@ count as part of the tree. ``scan_clk`` is measured in shift, where it reaches
 every register through the clock muxes. Each corner was loaded in a timing
 session of its own. The chip's clock tree can balance its own registers
 against these figures, for example the ``phy_clk`` registers of the PHY
-against the 92.8 to 180.3 ps that the block adds between FF and SS.
+against the 70.0 to 143.9 ps that the block adds between FF and SS.
 
 .. include:: tables/clock_insertion.rst
 
@@ -110,9 +110,10 @@ output to drive 10 fF.
 
 The ``phy_clk`` tree inside the block is specified at 150 ps of insertion at
 most, and the lane trees and the core tree at 350 ps. The routed block has
-180.3 ps on the ``phy_clk`` tree at the slow corner (see Clock insertion),
-which is still open. The port budgets above hold with that tree in the
-block's own sign-off.
+143.9 ps on the ``phy_clk`` tree at the slow corner (see Clock insertion).
+The ``cmd_`` capture and ``res_`` launch registers sit within 7 um of their
+pins, so the port budgets above are spent on the tree and the pin cells
+alone.
 
 Resets
 ------

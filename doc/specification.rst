@@ -120,13 +120,13 @@ slews even with the domain packed into its region. Its 2,175 sinks lie in
 the PHY region, 152 by 34 um. A BUFx24 root stands beside the mux at the
 pin and drives a trunk to eight BUFx16f spines, each at the centre of one
 eighth of the sinks taken west to east (272 each). The trunk runs up to
-150 um, so it is routed on M6 and M7 at twice the width and spacing. Under
+90 um, so it is routed on M6 and M7 at twice the width and spacing. Under
 each spine the tree builder makes leaf clusters of at most 24 sinks within
 20 um, about 12 BUFx12f leaves a spine. That is three buffer levels after
-the mux. At SS with derates, on placement parasitics, the stages of the
-latest sink take 2 ps from the port to the mux, 25 ps in the mux (the SLVT
-AO22x2 of the wrapper, against 40 ps for the RVT cell), 29 ps in the root,
-59 ps in the trunk wire and a spine, and 30 ps in a leaf: 145 ps against the
+the mux. On the routed layout at SS with derates, the stages of the latest
+sink take 2 ps from the port to the mux, 25 ps in the mux (the SLVT AO22x2
+of the wrapper, against 40 ps for the RVT cell), 27 ps in the root, 59 ps
+in the trunk wire and a spine, and 31 ps in a leaf: 143.9 ps against the
 limit of 150 ps. The phy_clk tree is built ahead of the other trees, so that
 the ``scan_clk`` tree is balanced against its real latency behind the mux.
 

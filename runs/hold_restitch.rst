@@ -133,10 +133,32 @@ scan shift                  16 chains, 160 bits each                      pass
 reset outputs               no unknown control output                     pass
 ==========================  ============================================  ========
 
+On the fourth routed layout
+---------------------------
+
+``route-fourth`` carries the leaf-order stitch with the PHY region and the
+planned ``phy_clk`` tree (``make hold_buffers`` on the build of
+``make signoff``, commit cc55f3d). Its whole sign-off run is the first to
+see the new chains in ``structure`` and ``crossings``.
+
+==================================  ===============  ===============
+routed figure                       route-third      route-fourth
+==================================  ===============  ===============
+hold buffers, scan links            3,566            385
+hold buffers, SRAM macro inputs     3,937            2,706
+hold buffers, other functional      6,419            6,220
+hold buffers, total                 13,961           9,316
+cells (no macros, taps, fillers)    89,832           85,686
+wire length, global route (um)      1,059,775        879,137
+func setup SS / hold FF (ps)        +60.8 / +10.6    +37.7 / +11.3
+==================================  ===============  ===============
+
+The global route figure of ``route-fourth`` sums M2 to M7 from the
+router's log. Power is in the README, from the sign-off run.
+
 Not run
 -------
 
 The whole sign-off run, the GDS merge and the hand-off views were not run
-on this layout, so the ``structure`` and ``crossings`` checks have not seen
-the new chains. The SRAM and lane input classes, now 94% of the routed hold
+on ``trial-restitch``. The SRAM and lane input classes, now 94% of the routed hold
 buffers, are untouched.

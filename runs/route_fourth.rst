@@ -38,8 +38,12 @@ trial-plan-region      planned tree built first, region kept through    133.1 - 
                        legalization                                                               / 141.0
 trial-plan             region dropped after global placement            119.1 - 179.1   60.0      236.3 - 310.5   +40.7 / +14.8
                                                                                                   / 74.3
-route-fourth           SLVT mux, BUFx24 root, trunk on M6 and M7 at     107.1 - 145.4   38.2      238.5 - 318.2   +39.3 / +15.0
+trial-trunk            SLVT mux, BUFx24 root, trunk on M6 and M7 at     107.1 - 145.4   38.2      238.5 - 318.2   +39.3 / +15.0
                        twice the width and spacing                                                / 79.7
+                       routed (commit ec6886e, project check)           106.3 - 154.9   48.6      208.4 - 269.4   +59.4 / +10.6
+                                                                                                  / 61.0
+trial-region-east      trial-trunk with the region from x 150 um        105.4 - 143.9   38.6      214.8 - 275.0   +37.7 / +11.3
+                       (152.2 x 34.0 um), routed, project check                                   / 60.2
 =====================  ===============================================  ==============  ========  ==============  =============
 
 In ``trial-region-builder`` the first run lost the registers from the
@@ -61,16 +65,22 @@ only. The slowest stage of ``trial-plan`` was the 130 um trunk from the root
 at x 238 um to the command decoder's registers at x 100 to 140 um (59 ps for
 the wire and a spine), after a 40 ps RVT mux.
 
-The stages of the latest sink in ``route-fourth`` at the tree stage: port
+The stages of the latest sink in ``trial-trunk`` at the tree stage: port
 2 ps, mux 25 ps, root 29 ps, trunk and spine 59 ps, leaf 30 ps, 145.4 ps in
-all. At FF the tree is 69.7 to 102.4 ps. The scan chains were stitched again
-in leaf order in the same stage (record ``hold_restitch``).
+all. Routed, the trunk and the westmost spine took 71 ps and the tree
+154.9 ps, because the command decoder's registers sat at x 100 to 140 um,
+130 um west of the ``phy_clk`` pin at the far end of a region that spanned
+the whole result row. ``trial-region-east`` starts the region at x 150 um,
+32 um west of the PHY pins, which keeps every ``phy_clk`` register within
+about 90 um of the pin and the routed tree at 143.9 ps. The result macros
+moved 8 um further south with the deeper region. The scan chains were
+stitched again in leaf order in the same stage (record ``hold_restitch``).
 
 Routed result
 -------------
 
-``route-fourth`` is ``make gds`` on commit a52e0c0 (flow of this record,
-8 threads). The flow's own report on extracted parasitics gave func setup
+``trial-trunk`` routed was ``make gds`` on commit a52e0c0 (8 threads).
+The flow's own report on extracted parasitics gave func setup
 +59.4 ps at SS and hold +10.6 ps at FF, ``phy_clk`` setup +77.5 ps (the
 ``res_`` outputs, arrival 332.5 ps against 410 ps), 0 router markers. The
 worst ``cmd_`` input has +111.7 ps of setup at SS and +37.6 ps of hold at
@@ -80,6 +90,12 @@ delay of 0 ps and the capture registers, now beside their pins, are clocked
 root would need fewer, and is left open. The
 floorplan check on the placed design: every ``phy_clk`` register within
 0.3 um of the region, the 966 cells between the PHY pins and their
-registers at most 6.3 um from their pins. The whole sign-off run on this
-layout and the project checks are recorded in the README under the run
-``signoff-fourth``.
+registers at most 6.3 um from their pins. On the same flow, the make
+signoff run of commit ec6886e gave the project checks below before it was
+stopped for the region change: every check passed but the ``phy_clk`` tree
+(154.9 ps at SS), with Gray buses 253.1 ps and 60.9 ps of skew, scan shift
+through all 16 chains, lane hold +26.4 ps at FF, outline and reset outputs.
+Its sign-off run was stopped after the first checks and is not counted.
+
+``route-fourth`` is the layout of ``make signoff`` on commit cc55f3d, the
+flow of ``trial-region-east``; its figures are in the README.
