@@ -68,7 +68,7 @@ for {set spine 0} {$spine < $phy_tree_spines} {incr spine} {
     set buffer [odb::dbInst_create $block $buffer_master phy_clock_spine_$spine]
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block phy_clock_spine_$spine]
+    set net [odb::dbNet_create $block phy_clock_spine_net_$spine]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $trunk
     [$buffer findITerm Y] connect $net
@@ -85,7 +85,7 @@ puts "phy_clk tree: root beside the mux, $phy_tree_spines spines of $share sinks
 clock_tree_synthesis -clk_nets $spine_nets -buf_list $clock_buffers \
     -sink_clustering_size $phy_tree_cluster -sink_clustering_max_diameter $phy_tree_cluster_diameter \
     {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
-set_dont_touch [get_cells [concat phy_clock_root $spine_nets]]
+set_dont_touch [get_cells [concat phy_clock_root [lmap net $spine_nets {string map {_net_ _} $net}]]]
 
 # Every net of the plan, which the tree builder's run for the other clocks
 # leaves alone

@@ -99,3 +99,17 @@ Its sign-off run was stopped after the first checks and is not counted.
 
 ``route-fourth`` is the layout of ``make signoff`` on commit cc55f3d, the
 flow of ``trial-region-east``; its figures are in the README.
+
+Whole sign-off run
+------------------
+
+``signoff-fourth`` (``make signoff`` on commit cc55f3d, clean checkout, 80
+minutes on 8 cores) ended in SIGNOFF FAIL with 18 checks passed. The
+netlist readers of gatesim, equiv, rtl, structure, crossings, power and ir
+stopped on ``phy_clock_spine_0``, a buffer and a net of one name, and
+parasitics missed the eight spine nets for the same reason; the tree script
+now names the nets apart, untested by a run. electrical found 13 pins of the
+lane clock muxes' ``test_mode`` select at 364 ps of slew at SS (limit
+320 ps), not yet traced. slack, clocks, drc, lvs, routing and the rest
+passed. Two more DRC draws (``--seed 2`` and ``--seed 3``) passed on this
+GDS.

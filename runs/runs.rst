@@ -24,7 +24,8 @@ mutants-third          bench        n/a         n/a       n/a       n/a        n
 trial-restitch         routed       +35.9       0         +10.2     0          0      86,800 cells, 55.0%         `hold_restitch`_
 trial-region-builder   clock tree   -9.7 est.   -62.8     n.a.      n/a        n/a    phy_clk 231-286 (builder)   `route_fourth`_
 trial-plan             clock tree   +40.7 est.  0         +14.8     n/a        n/a    phy_clk 119-179, est.       `route_fourth`_
-route-fourth           routed       +59.4       0         +10.6     0          0      phy_clk 107-145 at CTS      `route_fourth`_
+route-fourth           routed       +37.7       0         +11.3     0          0      85,686 cells, phy 143.9     `route_fourth`_
+signoff-fourth         sign-off     pass        0         pass      0          0      SIGNOFF FAIL (see README)   `route_fourth`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 The hold figure of signoff-first is the shift mode's (s); func hold was
