@@ -61,6 +61,29 @@ source $::env(FLOW_DIR)/pdn.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
 set_dont_use $dont_use_cells
 buffer_ports -buffer_cell $port_buffer
+
+# Clock mux select inverters
+# Each clock mux inverts test_mode for its functional leg. The timer holds
+# test_mode constant, so it sees no slew on these nets, and the repair after
+# the tree rebuilt them as one logic cone: route-fourth had one INVx1 driving
+# the select pins of five lane muxes and seven other gates (364 ps at SS
+# against the 320 ps limit). Each inverter and its net stay as the RTL draws
+# them: one inverter for one mux.
+set select_inverters 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *clock_mux.u_select_inverter [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+    incr select_inverters
+}
+if {$select_inverters != 20} {
+    error "clock mux select inverters: found $select_inverters, expected 20 (18 lanes, core and PHY)"
+}
+puts "clock mux select inverters kept as drawn: $select_inverters"
 source $::env(FLOW_DIR)/phy_placement.tcl
 
 write_db $::env(STAGE_DIR)/floorplan.odb
