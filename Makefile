@@ -147,11 +147,28 @@ route: $(ROUTE)/final.def
 $(ROUTE)/inputs.sha256: $(CTS)/cts.odb FORCE
 	$(call stamp,$(CTS)/cts.odb $(ROUTE_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION))
 
-$(ROUTE)/final.def: $(ROUTE)/inputs.sha256
+$(ROUTE)/routed.odb: $(ROUTE)/inputs.sha256
 	@echo "routing"
 	@INPUT_DB=$(abspath $(CTS))/cts.odb STAGE_DIR=$(abspath $(ROUTE)) REPORT_DIR=$(abspath $(ROUTE)) SDC_LANE_HOLD=$(SDC_lane_hold) \
 	    $(LAYOUT) flow/route.tcl > $(ROUTE)/route.log 2>&1 || { tail -20 $(ROUTE)/route.log; exit 1; }
 	@cat $(ROUTE)/timing.txt
+
+# ECO on the routed database: hold repair on extracted parasitics, new cells
+# placed, their nets routed again; writes the final database, DEF, netlist and
+# SPEF, with its timing report in route/eco.
+ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/eco.tcl flow/timing.tcl $(LAYOUT_HOOKS)
+
+$(ROUTE)/eco_inputs.sha256: $(ROUTE)/routed.odb FORCE
+	$(call stamp,$(ROUTE)/routed.odb $(ROUTE)/routed.spef $(ECO_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION))
+
+$(ROUTE)/final.def: $(ROUTE)/eco_inputs.sha256
+	@echo "routed ECO"
+	@mkdir -p $(ROUTE)/eco
+	@INPUT_DB=$(abspath $(ROUTE))/routed.odb SPEF_FILE=$(abspath $(ROUTE))/routed.spef STAGE_DIR=$(abspath $(ROUTE)) \
+	    REPORT_DIR=$(abspath $(ROUTE))/eco SDC_LANE_HOLD=$(SDC_lane_hold) \
+	    $(LAYOUT) flow/eco.tcl > $(ROUTE)/eco.log 2>&1 || { tail -20 $(ROUTE)/eco.log; exit 1; }
+	@grep '^eco:' $(ROUTE)/eco.log
+	@cat $(ROUTE)/eco/timing.txt
 
 # GDS: the routed DEF with the cell layouts of the kit. The fakeram macros
 # ship no layout and stay empty cells.

@@ -50,15 +50,14 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement
 
-write_db $stage_dir/final.odb
-write_def $stage_dir/final.def
-write_verilog $stage_dir/final.v
+# The ECO stage (eco.tcl) reads this database and writes the final one.
+write_db $stage_dir/routed.odb
 report_wire_length -summary
 
 # Extracted parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
+write_spef $stage_dir/routed.spef
+read_spef $stage_dir/routed.spef
 
 set report_stage "detailed route, extracted parasitics"
 source $::env(FLOW_DIR)/timing.tcl
