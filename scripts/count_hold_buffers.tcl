@@ -20,10 +20,11 @@ if {[info exists ::env(CHECK_CASE)]} {
     source $::env(CHECK_CASE)
 }
 
-# Hold repair names its buffers hold<number>. Other repairs use other prefixes
-# (rebuffer, fanout, input, output), so the name tells them apart.
+# Hold repair names its buffers hold<number>, and the routed ECO stage
+# eco_hold<number>. Other repairs use other prefixes (rebuffer, fanout,
+# input, output), so the name tells them apart.
 proc hold_buffer {inst} {
-    regexp {^hold[0-9]+$} [$inst getName]
+    regexp {^(eco_)?hold[0-9]+$} [$inst getName]
 }
 
 proc output_net {inst} {
