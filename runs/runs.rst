@@ -26,10 +26,15 @@ trial-region-builder   clock tree   -9.7 est.   -62.8     n.a.      n/a        n
 trial-plan             clock tree   +40.7 est.  0         +14.8     n/a        n/a    phy_clk 119-179, est.       `route_fourth`_
 route-fourth           routed       +37.7       0         +11.3     0          0      85,686 cells, phy 143.9     `route_fourth`_
 signoff-fourth         sign-off     pass        0         pass      0          0      SIGNOFF FAIL (see README)   `route_fourth`_
+route-fifth            routed       +59.7       0         +2.1 (s)  0          0      85,689 cells, phy 141.7     `route_fifth`_
+signoff-fifth          sign-off     +69.1       0         -0.6 (s)  0          0      SIGNOFF FAIL: slack only    `route_fifth`_
+trial-eco-*            routed ECO   +59.7       0         +5.3..12  n/a        0      4 to 1,008 ECO buffers      `route_fifth`_
+route-sixth            routed+ECO   +59.7       0         +8.1 (s)  0          0      85,708 cells, phy 141.7     `route_fifth`_
+signoff-sixth          sign-off     +69.1       0         +2.3 (s)  0          0      SIGNOFF PASS, release 1.0   `route_fifth`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
-The hold figure of signoff-first is the shift mode's (s); func hold was
-+9.4 ps at FF. Its DRC count is the KLayout deck's, all in the power grid.
+The hold figures marked (s) are the shift mode's, at FF except for
+signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count is the KLayout deck's, all in the power grid.
 
 (1) Synthesis slack with ideal clocks and wires by fan-out, before any repair.
 
@@ -44,3 +49,4 @@ The hold figure of signoff-first is the shift mode's (s); func hold was
 .. _mutants: mutants.rst
 .. _hold_restitch: hold_restitch.rst
 .. _route_fourth: route_fourth.rst
+.. _route_fifth: route_fifth.rst
