@@ -113,6 +113,11 @@ its output. The kit has no two-input mux, so the wrapper is an inverter on
 ``test_mode`` and an AND-OR cell (AO22x2, the SLVT cell, since every sink of
 the clock waits for it). This is not a glitch-free switch,
 and it does not need to be one, because ``test_mode`` is static in both modes.
+Each wrapper keeps its own inverter, driving only its own AND-OR cell, to the
+end of the flow: ``test_mode`` is a constant in both modes' constraints, so
+the flow's timer sees no slew behind it, and a repair that merged the
+inverters left one INVx1 driving twelve pins at 364 ps (record of the fifth
+and sixth routed runs).
 
 The ``phy_clk`` tree is built by plan rather than left to the tree
 builder, which gave it four buffer levels and 50-sink leaves with 170 ps
