@@ -159,3 +159,16 @@ Items and figures of the same run, from its ``report.json``:
    drop/VSS  1.4833 % (at most 2), 10.4 mV at u_dram_front.u_lane_aligner.queue_word[3][6]$_DFFE_PP_ (114.669, 23.22)
    total     141.3 mW on the run test=workload, mode func, corner TT
    clock_skew_ns 0.070236, port_skew_ns 0.05084, clock_slew_ps 39.486
+
+The release run and two more DRC draws
+--------------------------------------
+
+On the same build, with its own output folder and 4 cores:
+``signoff run signoff/icefall_ndp.toml --release`` (``signoff-release``)
+took 97 minutes and gave SIGNOFF PASS, 29 passed, with the record check at
+16 of 16 items against ``runs/signoff.csv``. ``signoff run ... --only drc
+--seed 2`` and ``--seed 3`` (``drc-seed2``, ``drc-seed3``) each ran the
+kit's deck on 137 of the die's 682 windows of the release GDS and passed,
+with 92,281 and 87,804 markers in the 17 rules that stock blocks break
+too, and none in any other rule. How far the three draws overlap was not
+measured.

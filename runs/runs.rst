@@ -31,6 +31,8 @@ signoff-fifth          sign-off     +69.1       0         -0.6 (s)  0          0
 trial-eco-*            routed ECO   +59.7       0         +5.3..12  n/a        0      4 to 1,008 ECO buffers      `route_fifth`_
 route-sixth            routed+ECO   +59.7       0         +8.1 (s)  0          0      85,708 cells, phy 141.7     `route_fifth`_
 signoff-sixth          sign-off     +69.1       0         +2.3 (s)  0          0      SIGNOFF PASS, release 1.0   `route_fifth`_
+signoff-release        release      +69.1       0         +2.3 (s)  0          0      SIGNOFF PASS, 29 passed     `route_fifth`_
+drc-seed2, drc-seed3   DRC draws    n/a         n/a       n/a       n/a        0, 0   drc PASS on route-sixth     `route_fifth`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 The hold figures marked (s) are the shift mode's, at FF except for
