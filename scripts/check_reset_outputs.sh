@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Four-state simulation of the RTL: control outputs known after reset
 #   check_reset_outputs.sh WORK_DIR [PLUSARG...]
+# DESIGN_JSON names the design description (design.json by default).
 # SIMULATOR holds the simulator's command line, which takes a file list.
 set -euo pipefail
 
@@ -9,12 +10,12 @@ shift
 simulator=${SIMULATOR:?set SIMULATOR to the simulator command}
 mkdir -p "$work"
 
-python3 - "$work/files.f" <<'PYTHON'
+python3 - "$work/files.f" "${DESIGN_JSON:-design.json}" <<'PYTHON'
 import json
 import sys
 
-design = json.load(open("design.json"))
-models = [name for name in design["bench"]["files"] if name.startswith("tb/models/")]
+design = json.load(open(sys.argv[2]))
+models = [name for name in design["bench"]["files"] if "tb/models/" in name]
 files = models + design["files"] + ["tests/reset_outputs/reset_outputs_tb.sv"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 PYTHON
