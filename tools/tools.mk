@@ -19,3 +19,7 @@ EQUIVALENCE_FILES = tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/st
 
 # Simulator, for the testbench targets
 SIMULATE = poppy sim
+
+# Changed registers of a functional ECO: work folder, released netlist,
+# patched netlist, output folder (THREADS, BUDGET_S, CLOCKS, LIB_FILES)
+ECO_POINTS = tools/eqcheck/eco_points.sh
