@@ -101,7 +101,8 @@ proc worst_slacks {} {
     }
     return $result
 }
-eco_read_parasitics $::env(SPEF_FILE)
+# The release's database extracted as sign-off extracts it
+eco_extract_parasitics $stage_dir/release.spef
 set slack_before [worst_slacks]
 
 remove_fillers
@@ -319,9 +320,7 @@ set rerouted [route_changes $nets_before $cells_before "cone copy"]
 
 proc extract {name} {
     global stage_dir
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $stage_dir/$name.spef
-    eco_read_parasitics $stage_dir/$name.spef
+    eco_extract_parasitics $stage_dir/$name.spef
 }
 extract copied
 write_db $stage_dir/copied.odb
@@ -437,9 +436,7 @@ write_db $stage_dir/final.odb
 write_def $stage_dir/final.def
 write_verilog $stage_dir/final.v
 report_wire_length -summary
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-eco_read_parasitics $stage_dir/final.spef
+eco_extract_parasitics $stage_dir/final.spef
 
 set rerouted_file [open $report_dir/rerouted_nets.txt w]
 puts $rerouted_file [join [lsort -unique $rerouted] "\n"]

@@ -41,7 +41,7 @@ $(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth/inputs.sha256
 # Changed registers and their cones, closed by equivalence with the patched
 # netlist
 ECO1_CONES = $(ECO1)/cones
-ECO1_CONE_FILES = tools/eqcheck/eco_points.sh scripts/eco_cones.py
+ECO1_CONE_FILES = $(ECO_POINTS) scripts/eco_cones.py
 
 .PHONY: eco1_cones eco1_route
 eco1_cones: $(ECO1_CONES)/edits.txt
@@ -51,7 +51,7 @@ $(ECO1_CONES)/inputs.sha256: $(SYNTH)/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v FORC
 
 $(ECO1_CONES)/edits.txt: $(ECO1_CONES)/inputs.sha256
 	@echo "eco1: changed registers and their cones"
-	@THREADS=$(THREADS) BUDGET_S=$(BUDGET_S) CLOCKS="$(CLOCKS)" tools/eqcheck/eco_points.sh $(ECO1)/points_work \
+	@THREADS=$(THREADS) BUDGET_S=$(BUDGET_S) CLOCKS="$(CLOCKS)" $(ECO_POINTS) $(ECO1)/points_work \
 	    $(SYNTH)/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v $(ECO1_CONES) > $(ECO1_CONES)/points.log 2>&1 \
 	    || { tail -20 $(ECO1_CONES)/points.log; exit 1; }
 	@cat $(ECO1_CONES)/points.log
@@ -59,16 +59,17 @@ $(ECO1_CONES)/edits.txt: $(ECO1_CONES)/inputs.sha256
 # The cones on release 1.0's routed database: placed with every other cell
 # locked, repaired where the change broke timing, and routed net by net
 ECO1_ROUTE = $(ECO1)/route
-ECO1_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/eco_scenes.tcl flow/eco_functional.tcl flow/timing.tcl $(LAYOUT_HOOKS)
+ECO1_SCRIPTS = $(FLOW_SCRIPTS) flow/eco_scenes.tcl flow/extraction.tcl flow/eco_functional.tcl flow/timing.tcl $(LAYOUT_HOOKS) \
+    tools/timing_hooks.tcl
 ECO1_HOLD_MARGIN ?= 5
 eco1_route: $(ECO1_ROUTE)/final.def
 
 $(ECO1_ROUTE)/inputs.sha256: $(ROUTE)/final.def $(ECO1_CONES)/edits.txt FORCE
-	$(call stamp,$(ROUTE)/final.odb $(ROUTE)/final.spef $(ECO1_CONES)/edits.txt $(ECO1_SCRIPTS) $(CONSTRAINTS),MARGIN=$(ECO1_HOLD_MARGIN) $(LAYOUT_VERSION))
+	$(call stamp,$(ROUTE)/final.odb $(ECO1_CONES)/edits.txt $(ECO1_SCRIPTS) $(CONSTRAINTS),MARGIN=$(ECO1_HOLD_MARGIN) $(LAYOUT_VERSION))
 
 $(ECO1_ROUTE)/final.def: $(ECO1_ROUTE)/inputs.sha256
 	@echo "eco1: the cones on the routed database"
-	@INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUTE))/final.spef STAGE_DIR=$(abspath $(ECO1_ROUTE)) \
+	@INPUT_DB=$(abspath $(ROUTE))/final.odb STAGE_DIR=$(abspath $(ECO1_ROUTE)) \
 	    REPORT_DIR=$(abspath $(ECO1_ROUTE))/report EDITS_FILE=$(abspath $(ECO1_CONES))/edits.txt \
 	    ECO_SCENES=$(CURDIR)/flow/eco_scenes.tcl ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) SDC_LANE_HOLD=$(SDC_lane_hold) \
 	    $(LAYOUT) flow/eco_functional.tcl > $(ECO1_ROUTE)/eco.log 2>&1 || { tail -20 $(ECO1_ROUTE)/eco.log; exit 1; }
