@@ -271,7 +271,8 @@ ci:
 # Whole sign-off: release 1.0 and ECO 1 to GDS, the hand-off views, the
 # project checks on both routed databases, every check of the sign-off
 # command in both configurations (side by side, each with its own log), then
-# the tables of the integration notes. RUN names the run in those tables.
+# the tables of the integration notes, from the released design, which is
+# ECO 1's. RUN names the run in those tables.
 # RECORD=--record writes the runs' figures to runs/signoff.csv. Every step
 # runs, and a failure of any fails the target.
 SIGNOFF_CORES ?= 7
@@ -283,7 +284,8 @@ signoff: run_named gds views eco1_gds
 	    signoff run signoff/$(ECO1_NAME).toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(ECO1_NAME).log 2>&1 & eco=$$!; \
 	    wait $$base || status=1; wait $$eco || status=1; \
 	    tail -3 build/signoff/$(DESIGN).log build/signoff/$(ECO1_NAME).log; \
-	    $(MAKE) integration_tables || status=1; exit $$status
+	    $(MAKE) integration_tables TABLE_ROUTE=$(ECO1_ROUTE) SIGNOFF_DIR=build/signoff/$(ECO1_NAME) || status=1; \
+	    exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -358,12 +360,14 @@ check_faults: $(ROUTE)/final.def
 	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs.log 'RESET OUTPUTS FAIL: a control output' \
 	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs +stop_phy_clk
 
-# Tables of the integration notes, from the routed design, the latency script
-# and the sign-off report. RUN names the layout run, SIGNOFF_RUN the sign-off
+# Tables of the integration notes, from a routed design (TABLE_ROUTE), the
+# latency script and a sign-off report (SIGNOFF_DIR). RUN names the layout run, SIGNOFF_RUN the sign-off
 # run (RUN by default).
 TABLES = doc/tables
 TABLE_WORK = $(BUILD)/tables
-SIGNOFF_DIR = build/signoff/$(DESIGN)
+TABLE_ROUTE ?= $(ROUTE)
+TABLE_DESIGN = INPUT_DB=$(abspath $(TABLE_ROUTE))/final.odb SPEF_FILE=$(abspath $(TABLE_ROUTE))/final.spef
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 RUN ?=
 SIGNOFF_RUN ?= $(RUN)
 
@@ -373,18 +377,18 @@ integration_tables: table_gray_buses table_clock_insertion table_latency table_p
 run_named:
 	@test -n "$(RUN)" || { echo "integration tables: name the run, as in make $(MAKECMDGOALS) RUN=route-fourth"; exit 1; }
 
-table_gray_buses: run_named $(ROUTE)/final.def
+table_gray_buses: run_named $(TABLE_ROUTE)/final.def
 	@mkdir -p $(TABLE_WORK) $(TABLES)
-	@$(CHECK_DESIGN) RUN=$(RUN) TABLE_FILE=$(abspath $(TABLES))/gray_buses.rst \
+	@$(TABLE_DESIGN) RUN=$(RUN) TABLE_FILE=$(abspath $(TABLES))/gray_buses.rst \
 	    $(LAYOUT) scripts/gray_bus_table.tcl > $(TABLE_WORK)/gray_buses.log 2>&1 || { tail -5 $(TABLE_WORK)/gray_buses.log; exit 1; }
 	@tail -1 $(TABLE_WORK)/gray_buses.log
 
 # One corner in each session
-table_clock_insertion: run_named $(ROUTE)/final.def
+table_clock_insertion: run_named $(TABLE_ROUTE)/final.def
 	@mkdir -p $(TABLE_WORK) $(TABLES)
-	@$(CHECK_DESIGN) CORNER=ss INSERTION_FILE=$(abspath $(TABLE_WORK))/clock_insertion_ss.tsv \
+	@$(TABLE_DESIGN) CORNER=ss INSERTION_FILE=$(abspath $(TABLE_WORK))/clock_insertion_ss.tsv \
 	    $(LAYOUT) scripts/clock_insertion.tcl > $(TABLE_WORK)/clock_insertion_ss.log 2>&1 || { tail -5 $(TABLE_WORK)/clock_insertion_ss.log; exit 1; }
-	@$(CHECK_DESIGN) CORNER=ff LIB_FILES="$(LIB_FILES_FAST)" INSERTION_FILE=$(abspath $(TABLE_WORK))/clock_insertion_ff.tsv \
+	@$(TABLE_DESIGN) CORNER=ff LIB_FILES="$(LIB_FILES_FAST)" INSERTION_FILE=$(abspath $(TABLE_WORK))/clock_insertion_ff.tsv \
 	    $(LAYOUT) scripts/clock_insertion.tcl > $(TABLE_WORK)/clock_insertion_ff.log 2>&1 || { tail -5 $(TABLE_WORK)/clock_insertion_ff.log; exit 1; }
 	@tclsh scripts/clock_insertion_table.tcl $(RUN) $(TABLE_WORK)/clock_insertion_ss.tsv $(TABLE_WORK)/clock_insertion_ff.tsv \
 	    $(TABLES)/clock_insertion.rst

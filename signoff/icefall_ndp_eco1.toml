@@ -104,6 +104,34 @@ reason = "scan lockup latches where a chain passes from one lane clock to the ne
 figure = "core_area_um2"
 max = 64319.5
 
+# Goals of the ECO on the frozen check's figures, from the synthesized size of
+# the changed cones: 350 cells copied, 151 released gates left dead, 100
+# boundary nets (derivation in the ECO's run record). Cells added: the cones
+# grown as release 1.0 grew from synthesis to its routed database (85,708 of
+# 67,699 cells). Cells removed: the dead gates grown alike. No released cell
+# may be resized or moved. Nets routed again: twice the nets of the copied
+# and removed cells and the boundary, for the neighbours that detailed
+# routing moves.
+[[goal]]
+figure = "cells_added"
+max = 444
+
+[[goal]]
+figure = "cells_removed"
+max = 192
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1202
+
 # Release 1.0's routed database is the start. Only the cells of the ECO may
 # differ: the copied cones and their repair buffers are new, and the
 # released gates that the cones left without a load are removed. The list of
