@@ -248,3 +248,116 @@ Second round
        result-read FIFO entry drives the macro address pins directly, and the
        return pointer advances with the macro read.
      - ``test=read_latency``, derivation (c)
+
+Release 1.1: command pairs
+--------------------------
+
+The change of the pairing rules for two WR, RD or REF in one ``phy_clk``
+cycle (specification, section "Pairing and resynchronization") was reviewed
+the same way, by a reviewer who had the requirements, the specification and
+the change alone. The review found no case in which the changed RTL pairs a
+burst with a command other than its own. Its findings were in the outcome
+that the documents give the host, and every one is now fixed in the
+specification and the interface contract. The first row is the fault of
+release 1.0 that the change mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P0
+     - Release 1.0: a WR and a WR in one cycle. Slot 1's descriptor is
+       dropped without a count, the next write burst takes the descriptor
+       of the command after it, and an RL packet meant for the configuration
+       window is applied from a later burst, so every later result read goes
+       missing.
+     - serious
+     - One pair descriptor for every pair. The router resynchronizes on it
+       and counts it as two dropped descriptors.
+     - ``test=spacing`` (nine pairs in mid-traffic; 327 failures on the
+       1.0 RTL), ``test=stopped_lanes`` (a pair after each reset)
+   * - P1
+     - A REF soon after the last burst of a legal read finds a front busy,
+       so ``resync`` stays set and the writes that the host sends again
+       after that REF are dropped too.
+     - serious
+     - The host reads ``resync`` after the REF and issues another REF while
+       it is set. The text gives the 8.3 ns bound at the port.
+     - ``test=spacing``, ``ref_too_soon`` (a REF 5.4 ns after the last lane
+       word leaves ``resync`` set and a write after it is dropped; the next
+       REF ends it)
+   * - P2
+     - A running LDW whose stream bursts are dropped waits for them for
+       ever, or takes later stream bursts as its own rows. The resend rule
+       named writes only.
+     - serious
+     - The resend rule names stream reads too, and a running LDW or MACD is
+       ended by a core reset and run again. Flagging the loss in hardware
+       would be a further logic change and is not part of this ECO.
+     - ``test=stopped_lanes``, ``pair_during_ldw`` (the LDW keeps running
+       after the REF; core reset, configuration, reload and rerun give the
+       model's vector)
+   * - P3
+     - The counters do not tell which earlier commands were lost, because
+       the two queues drain at different times, and a write cut off by the
+       resynchronization is in no counter.
+     - moderate
+     - The host sends again every write and stream read since the last REF
+       before the pair. The cut burst and its poison flag are described.
+     - ``test=spacing``, ``pair_loss_window`` (earlier writes 8 to 30 CK
+       before a pair: paired, cut or lost, against the counters)
+   * - P4
+     - After ``host_rst_n`` or ``dram_rst_n`` a pair does count (+2), and
+       after ``core_rst_n`` or ``phy_rst_n`` its bursts count in
+       ``bursts_dropped``, where the text said that no counter changes.
+     - moderate
+     - The windows and counts are given for each reset.
+     - ``test=stopped_lanes``, ``pairs_after_resets`` (a pair in the first
+       cycle after each of the four resets)
+   * - P5
+     - A slot 1 RD of a RD and RD pair in the result window: the section on
+       reads closer than 4 CK would count it as late, the pair rule did not.
+     - moderate
+     - A slot 1 RD is not scheduled and counts in neither ``result_late``
+       nor ``late_results``.
+     - ``test=spacing``, ``pair_in_traffic`` (RD and RD, WR and RD pairs:
+       slot 1 unanswered, ``result_late`` and ``late_results`` unchanged)
+   * - P6
+     - A burst whose first word is at the port just before the pair may be
+       paired, cut or dropped, and overlapping words may count as unpaired
+       markers. The text gave neither.
+     - moderate
+     - The window is given at the port (E0 - 4.4 ns to E0 + 0.05 ns), with
+       the order free inside it, and the unpaired count is named. The
+       reviewer's E0 - 3.4 ns left out the cycle in which a first word is
+       taken and then cut; the bench found a cut at E0 - 3.58 ns.
+     - ``test=spacing``, ``pair_loss_window`` (cut bursts measured from
+       E0 - 3.83 to E0 - 1.83 ns over 48 seeds)
+   * - P7
+     - A REF in the cycle after a WR and WR pair ends the resynchronization
+       before the pair's bursts arrive, and a burst of the pair takes the
+       next descriptor.
+     - minor
+     - The outcome is stated for commands that keep DDR4 timing around the
+       pair. A REF so close breaks tRFC rules twice over, as it does for a
+       single WR in release 1.0.
+     - none: outside the timing that the interface allows
+   * - P8
+     - The interface listed ACT, PRE and MRS effects in a pair, which cannot
+       occur there, and left out auto precharge.
+     - minor
+     - A10 of a WR or RD in either slot closes its bank.
+     - ``test=spacing``, ``pairs_with_auto_precharge`` (REF and RD with A10
+       in each slot order; the next result RD without ACT launches nothing)
+   * - P9
+     - Text of release 1.0 left in the descriptor table, the list of
+       resynchronization causes and the status table.
+     - minor
+     - Updated.
+     - the review of the documents; the router's pair input is covered by
+       ``test=spacing``, ``test=stopped_lanes`` and ``test=resets_minimum``

@@ -243,6 +243,43 @@ and every WR outside MPR mode brings one host-side burst. The engine pairs
 bursts with these commands by order alone. A WR while MPR is enabled (an MPR
 write) has no data burst and is ignored.
 
+**Two commands in one cycle.** DDR4 timing allows at most one WR, RD or REF
+in a ``phy_clk`` cycle. Should both slots carry one (an MPR write does not
+count), whichever the two commands are, the engine treats the cycle as a
+command pair:
+
+* auto precharge (A10) of a WR or RD in either slot closes its bank as usual,
+  and a result or status read in slot 0 is served at its RL;
+* a RD in slot 1 gets no result, and counts neither in ``result_late`` nor in
+  ``late_results``;
+* ``descriptors_dropped`` grows by two, ``resync`` is set and ``resyncs``
+  counts (unless ``resync`` was already set);
+* every burst whose first lane word is at the port 0.05 ns or more after
+  the pair's capture edge E0 is dropped and counted in ``bursts_dropped``,
+  the pair's own bursts included, until a REF with both fronts idle ends
+  ``resync``; a REF that is part of the pair does not count;
+* a burst whose first lane word is at the port before E0 - 4.4 ns is paired
+  as usual, and one in between is paired, dropped and counted, or passed on
+  with a poisoned second word (the order is free);
+* earlier WR and RD commands whose bursts are dropped are counted in
+  ``descriptors_dropped`` as well;
+* overlapping words of a WR and WR or RD and RD pair may also count in
+  ``host_unpaired`` or ``dram_unpaired``.
+
+No burst is paired with a command other than its own, provided that the
+commands around the pair keep DDR4 timing (no REF before the pair's bursts
+have left the fronts). To recover, the host issues a REF, reads ``resync``
+until it is 0 (issuing another REF if the first was captured less than 8.3 ns
+after the last lane word of either front), and sends again every write and
+stream read since the last REF before the pair. When an LDW or MACD was
+running it resets the core, writes the configuration again, reloads any half
+marked bad and starts the program again, because the counters do not tell
+which stream reads were lost. A pair while the core or
+``phy_clk`` side is in reset, or up to 6.15 ns after that reset rises, is lost
+without a count and its bursts are dropped and counted in ``bursts_dropped``.
+The specification (section "Pairing and resynchronization") derives these
+windows.
+
 Windows
 -------
 
@@ -498,7 +535,8 @@ word  bits       field
 4     63..48     ``dram_unpaired``
 5     15..0      ``bursts_dropped``: bursts dropped by the router (resync,
                  no descriptor, or at a REF check)
-5     31..16     ``descriptors_dropped``: descriptors dropped likewise
+5     31..16     ``descriptors_dropped``: descriptors dropped likewise, and
+                 two for each command pair
 5     47..32     ``instr_dropped``
 5     63..48     ``config_dropped``
 6     15..0      ``stream_dropped``
@@ -579,4 +617,6 @@ two result reads of one vector         served in command order; both see the
                                        stored value at their macro read
 result read and STORE of the same      the order is free: the read returns the
 vector                                 old or the new value
+WR, RD or REF in both slots of one     see "Two commands in one cycle"; bursts
+``phy_clk`` cycle                      are dropped until the next REF
 =====================================  ==========================================

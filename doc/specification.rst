@@ -47,7 +47,8 @@ answer result reads, status reads and ordinary reads are dropped.
 The command decoder runs on ``phy_clk``. It captures two command slots a
 cycle, tracks the open row of every bank and the MPR state, matches each WR
 and RD against the window map, and pushes one descriptor for every RD, every
-REF and every WR outside MPR mode into the descriptor FIFO. A result read is also pushed into the
+REF and every WR outside MPR mode into the descriptor FIFO, or one pair
+descriptor for a cycle that carries two of them. A result read is also pushed into the
 result-read FIFO, whose core side addresses the result macros directly. The
 encoded data comes back through the return FIFO to the launch stage next to
 the ``res_`` pins. Status reads never leave the ``phy_clk`` domain because
@@ -382,8 +383,9 @@ Pairing and resynchronization
 
 Bursts are paired with commands by order alone. Every WR outside MPR mode
 brings one host burst, and every RD (with or without MPR) brings one DRAM
-burst, so the decoder pushes a descriptor for exactly these commands. An MPR
-write has no burst and gets no descriptor. The router drains one descriptor a
+burst, so the decoder pushes a descriptor for exactly these commands (and a
+REF descriptor for every REF), except in a command pair. An MPR write has no
+burst and gets no descriptor. The router drains one descriptor a
 core cycle into an in-order write queue and an in-order read queue of 16
 entries each, and pairs each burst with the head of its queue.
 
@@ -403,7 +405,8 @@ bursts has also left the fronts.
 
 The router enters resynchronization when the core leaves reset, when the
 decoder or a front is in reset, when a front starts resynchronizing, when a
-queue overflows and when a burst finds no descriptor. It then drops every
+queue overflows, when a burst finds no descriptor or a front's words come
+out of order, and when it takes a pair descriptor. It then drops every
 burst and descriptor, and counts them, until a REF marker arrives with both
 fronts idle. At every REF with both fronts idle, a queue that is not empty is
 cleared and counted in ``ref_mismatches``, which catches any slip that no
@@ -412,14 +415,90 @@ for one).
 
 The decoder takes the two command slots of a cycle in order, so slot 1 sees
 the open rows and the MR3 state as slot 0 leaves them. An ACT, PRE or MRS in
-slot 0 therefore applies to slot 1 of the same cycle. At most one WR, RD or
-REF a cycle is decoded. If both slots carry one, which DDR4 timing forbids,
-slot 0 is decoded and slot 1 is dropped. A descriptor that is dropped there,
-or that finds the descriptor FIFO not ready, is not counted by the decoder.
-The router notices the gap when a burst finds no descriptor, but bursts in
-between may be paired with the wrong command. The FIFO is not ready only
-while the core is in reset or the decoder is leaving reset, when the router
-is resynchronizing anyway.
+slot 0 therefore applies to slot 1 of the same cycle.
+
+Command pairs
+~~~~~~~~~~~~~
+
+A cycle whose two slots both carry a command that gets a descriptor (REF, RD,
+or WR outside MPR mode, each slot with the MPR state that it sees) is a
+command pair. DDR4 timing forbids it, but a host fault or a slipped command
+slot can still produce one. Two bursts of one direction would overlap on the
+lanes, and a descriptor left out would shift every later pairing. Release
+1.0 decoded slot 0 and dropped slot 1 without a count, so the bursts that
+followed were paired with the wrong commands until one found no descriptor.
+From release 1.1 on every pair has the same outcome (WR and WR, RD and RD, WR
+and RD in either order, and a REF in either slot beside any of these or
+beside another REF), even where one of its bursts could have been paired:
+
+* The decoder pushes one pair descriptor (kind 3) in place of both. The open
+  rows are updated as usual, so auto precharge (A10) of a WR or RD in either
+  slot closes its bank. A result or status read in slot 0 is still
+  scheduled. A RD in slot 1 is not scheduled at all, so it gets no result
+  and counts neither in ``result_late`` nor in ``late_results``.
+* The router takes the pair descriptor as a pairing fault. It enters
+  resynchronization (counted in ``resyncs`` unless it is resynchronizing
+  already), clears both queues and counts their entries in
+  ``descriptors_dropped``, and adds two to ``descriptors_dropped`` for the
+  pair itself, whatever its commands are.
+* Every burst whose first word reaches the router after the pair descriptor
+  is dropped and counted in ``bursts_dropped``, until a REF marker arrives
+  with both fronts idle. A REF in the pair is dropped with it, so the router
+  leaves at a later REF.
+
+No burst is therefore paired with a command other than its own. The pair
+descriptor sets ``resync`` 3.25 to 5.05 ns after the capture edge E0 of the
+pair, and the router decides on a burst 5.0 to 6.65 ns after the lane edge W
+of its first word. A burst with W at E0 + 0.05 ns or later is always dropped,
+the pair's own bursts among them (a write burst comes no earlier than CWL,
+10 ns, after its WR). A burst whose first word is taken in the core cycle in
+which the pair descriptor arrives is closed with a poisoned second word, and
+that cycle can begin one core cycle before ``resync`` is set, so only a
+burst with W before E0 - 4.4 ns (3.25 - 1.0 - 6.65 ns) is always paired as
+usual. In between the order is free: the burst is paired, dropped and
+counted, or closed so. The bench measured cut bursts from E0 - 3.83 to
+E0 - 1.83 ns over 48 seeds. A burst closed so reaches its
+target poisoned (``poison_config``, ``poison_instr`` with its half marked
+bad, ``poison_operands``, or a stream burst that marks its vector bad) and is
+in no counter. The overlapping words of a WR and WR or RD and RD pair may
+also make the front report an unpaired marker, counted in ``host_unpaired``
+or ``dram_unpaired``, and the front then resynchronizes as well.
+
+This outcome assumes that the commands around the pair keep DDR4 timing. A
+REF must not come before the pair's bursts have left the fronts: a REF in
+the cycle after a WR and WR pair would find the fronts idle, end the
+resynchronization, and the pair's burst would take the descriptor of the next
+WR.
+
+A descriptor that finds the descriptor FIFO not ready is lost without a
+count, a pair descriptor too. The FIFO is not ready while the core or the
+decoder is in reset and for up to 6.15 ns after either reset rises. During
+the first two ``phy_clk`` edges after ``phy_rst_n`` falls it may still take
+a descriptor. A pair that is lost so changes no counter. After ``host_rst_n``
+or ``dram_rst_n`` the FIFO is ready, so the pair adds two to
+``descriptors_dropped``, while ``resyncs`` does not count because the router
+is resynchronizing already. In every case the pair's bursts are dropped and
+counted in ``bursts_dropped`` when they reach the router, since it stays
+resynchronizing until the REF that follows a reset at least 100 ns later.
+
+**Recovery.** The host can see a pair in ``descriptors_dropped`` and
+``resyncs`` within 40 ns. It then issues a REF and reads ``resync`` until it
+is 0. A REF captured less than 8.3 ns after the last lane word of either
+front was at the port (at the DDR4 pins, 5.8 ns plus the PHY's data latency)
+may find that front busy and leave ``resync`` set, and the next REF ends it.
+With the shortest legal RD, PRE and REF spacing this is the usual case, so
+the host should expect to need a second REF. The host then sends again every write and
+every stream read that it issued since the last REF before the pair. Nothing
+before that REF can be lost, because DDR4 allows a REF only with every bank
+precharged, and its bursts have left the fronts by the time the REF is
+decoded. A configuration packet is not always safe to send twice (a second
+start is refused and sets ``start_refused``, a second clear clears the
+counters again), so the host checks ``done`` and ``running`` first. A running
+LDW or MACD that lost stream bursts keeps waiting for them, and the counters
+do not tell which stream reads were lost, so the host resets the core,
+writes the configuration again (a core reset returns the registers to their
+reset values), reloads any half that is marked bad, and starts the program
+again.
 
 A front resynchronizes when any of its lanes is in reset, after an overrun,
 after an unpaired marker and after a core reset. A lane overruns when its
@@ -640,7 +719,7 @@ that finds it full or the core in reset is lost, and its read is late.
 ================  ========================================================
 descriptor field  values
 ================  ========================================================
-``kind``          0 write, 1 read, 2 REF
+``kind``          0 write, 1 read, 2 REF, 3 command pair
 ``target``        0 none, 1 configuration, 2 instruction, 3 operand,
                   4 result, 5 stream, 6 status
 ``index``         burst index (A9 to A3), or the status location for a
