@@ -130,3 +130,12 @@ eco1_check_lane_hold: $(ECO1_ROUTE)/final.def
 
 eco1_check_reset_outputs: $(ECO1)/design.json
 	@DESIGN_JSON=$(ECO1)/design.json SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/check_reset_outputs.sh $(ECO1_CHECKS)/reset_outputs
+
+# Picture of the ECO's routed layout, the released design's
+.PHONY: eco1_picture
+eco1_picture: doc/layout_eco1.png
+
+doc/layout_eco1.png: $(ECO1_ROUTE)/final.def flow/picture.tcl
+	@PICTURE_DEF=$(abspath $(ECO1_ROUTE))/final.def PICTURE_FILE=$(abspath $(ECO1_ROUTE))/final_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(ECO1_ROUTE)/picture.log 2>&1 || { tail -10 $(ECO1_ROUTE)/picture.log; exit 1; }
+	convert $(ECO1_ROUTE)/final_full.png -resize 900x -colors 64 $@
