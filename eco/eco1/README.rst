@@ -44,5 +44,6 @@ Targets:
 ``eco1_frozen``     the ``[frozen]`` exceptions from the cells removed
 ``eco1_gds``        GDS of the ECO's layout
 ``eco1_checks``     the project's checks on the ECO's routed database
+``eco1_views``      the hand-off views of the ECO's layout
 ``eco1_picture``    the picture of the ECO's routed layout, ``doc/layout_eco1.png``
 ==================  ==========================================================

@@ -139,3 +139,40 @@ doc/layout_eco1.png: $(ECO1_ROUTE)/final.def flow/picture.tcl
 	@PICTURE_DEF=$(abspath $(ECO1_ROUTE))/final.def PICTURE_FILE=$(abspath $(ECO1_ROUTE))/final_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(ECO1_ROUTE)/picture.log 2>&1 || { tail -10 $(ECO1_ROUTE)/picture.log; exit 1; }
 	convert $(ECO1_ROUTE)/final_full.png -resize 900x -colors 64 $@
+
+# Hand-off views of the ECO's layout, as make views writes release 1.0's
+ECO1_VIEWS = $(ECO1)/views
+ECO1_VIEW_FILES = $(ECO1_VIEWS)/$(DESIGN).gds $(ECO1_VIEWS)/$(DESIGN).odb $(ECO1_VIEWS)/$(DESIGN).lef \
+    $(ECO1_VIEWS)/$(DESIGN)_func_ss.lib $(ECO1_VIEWS)/$(DESIGN)_func_ff.lib \
+    $(ECO1_VIEWS)/$(DESIGN).v $(ECO1_VIEWS)/$(DESIGN).spef $(ECO1_VIEWS)/$(DESIGN)_func.sdc $(ECO1_VIEWS)/$(DESIGN)_shift.sdc \
+    $(ECO1_VIEWS)/$(DESIGN)_pin_order.csv
+ECO1_VIEW_SESSION = INPUT_DB=$(abspath $(ECO1_ROUTE))/final.odb SPEF_FILE=$(abspath $(ECO1_ROUTE))/final.spef VIEWS_DIR=$(abspath $(ECO1_VIEWS))
+.PHONY: eco1_views
+eco1_views: $(ECO1_VIEW_FILES)
+
+$(ECO1_VIEWS)/$(DESIGN).lef $(ECO1_VIEWS)/$(DESIGN)_func.sdc $(ECO1_VIEWS)/$(DESIGN)_shift.sdc &: $(ECO1_ROUTE)/final.def flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(ECO1_VIEWS)
+	@$(ECO1_VIEW_SESSION) VIEW=abstract $(LAYOUT) flow/views.tcl > $(ECO1_VIEWS)/abstract.log 2>&1 || { tail -20 $(ECO1_VIEWS)/abstract.log; exit 1; }
+
+$(ECO1_VIEWS)/$(DESIGN)_func_ss.lib: $(ECO1_ROUTE)/final.def flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(ECO1_VIEWS)
+	@$(ECO1_VIEW_SESSION) VIEW=model CORNER=ss $(LAYOUT) flow/views.tcl > $(ECO1_VIEWS)/model_ss.log 2>&1 || { tail -20 $(ECO1_VIEWS)/model_ss.log; exit 1; }
+
+$(ECO1_VIEWS)/$(DESIGN)_func_ff.lib: $(ECO1_ROUTE)/final.def flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(ECO1_VIEWS)
+	@$(ECO1_VIEW_SESSION) VIEW=model CORNER=ff LIB_FILES="$(LIB_FILES_FAST)" $(LAYOUT) flow/views.tcl > $(ECO1_VIEWS)/model_ff.log 2>&1 \
+	    || { tail -20 $(ECO1_VIEWS)/model_ff.log; exit 1; }
+
+$(ECO1_VIEWS)/$(DESIGN).gds: $(ECO1_FINAL)/$(DESIGN).gds
+	@mkdir -p $(ECO1_VIEWS)
+	cp $< $@
+
+$(ECO1_VIEWS)/$(DESIGN).odb $(ECO1_VIEWS)/$(DESIGN).v $(ECO1_VIEWS)/$(DESIGN).spef &: $(ECO1_ROUTE)/final.def
+	@mkdir -p $(ECO1_VIEWS)
+	cp $(ECO1_ROUTE)/final.odb $(ECO1_VIEWS)/$(DESIGN).odb
+	cp $(ECO1_ROUTE)/final.v $(ECO1_VIEWS)/$(DESIGN).v
+	cp $(ECO1_ROUTE)/final.spef $(ECO1_VIEWS)/$(DESIGN).spef
+
+$(ECO1_VIEWS)/$(DESIGN)_pin_order.csv: $(FLOORPLAN)/floorplan.odb
+	@mkdir -p $(ECO1_VIEWS)
+	cp $(FLOORPLAN)/pin_order.csv $@
