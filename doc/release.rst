@@ -1,5 +1,149 @@
-Icefall-NDP release 1.0
-=======================
+Icefall-NDP releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed database with ECO 1, built by ``make
+signoff RUN=eco1-first SIGNOFF_RUN=signoff-eco1-first RECORD=--record`` on
+commit fb6d05a from a clean checkout with an empty build folder. The same
+run rebuilt release 1.0 unchanged and signed both off.
+
+What changed
+~~~~~~~~~~~~
+
+When both command slots of one ``phy_clk`` cycle carry a WR, RD or REF,
+which DDR4 timing forbids, release 1.0 decoded slot 0 and dropped slot 1's
+descriptor without a count, and every burst after it was paired with the
+wrong command until one found no descriptor. In release 1.1 the decoder
+pushes one pair descriptor for such a cycle, and the router resynchronizes on
+it, counts it as two dropped descriptors, and drops and counts every burst
+until the next REF with both fronts idle. No burst is paired with a command
+other than its own. The specification (section "Pairing and
+resynchronization") and the interface contract ("Two commands in one cycle")
+give the outcome for every pair, the window in which earlier bursts may be
+lost, the pair after each reset, and how the host recovers. The change was
+reviewed, and the review's rows P0 to P9 stand in the review table, each with
+its test.
+
+The RTL change is a few lines of logic in the decoder, the router and the
+package (``eco/eco1/eco1.patch``, with the model and the bench). Synthesis of
+the patched RTL changed 52 register inputs, whose cones hold 350 cells; the
+equivalence tool found them and proved the cones' copy equal to the patched
+netlist. The ECO stage copied them onto the routed database with every other
+cell locked, removed the 160 cells left dead, repaired the copied cones
+(65 buffers for one path at -18.7 ps) and raised the 25 shift-mode hold paths
+under 5 ps at FF with one buffer each (sign-off: +2.3 ps in 1.0, +4.6 ps in
+1.1). The ECO's stages now time with sign-off's extraction, which brought
+their worst hold paths within 0.5 ps of sign-off (``runs/release_timing.rst``).
+
+What it contains
+~~~~~~~~~~~~~~~~
+
+* The hand-off views of ``make eco1_views`` in
+  ``build/icefall_ndp_eco1/views``, the same set as release 1.0's (GDS,
+  routed database, LEF abstract, Liberty at SS and FF, routed netlist, SPEF,
+  SDC of both modes, pin order). The ports, pins and outline are 1.0's, so
+  the pin order is unchanged; the timing models are written from the ECO's
+  database, each corner in a session of its own. The target was added after
+  the sign-off commit, and its views come from the signed-off database.
+* ECO 1 itself (``eco/eco1``): the patch of the RTL, model and bench, its
+  make rules, and the configuration ``signoff/icefall_ndp_eco1.toml``.
+* The specification and interface contract with the outcome of a command
+  pair, the review table's rows P0 to P9, and the integration notes' tables
+  from ``eco1-first`` and ``signoff-eco1-first``.
+
+Frozen figures and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/icefall_ndp_eco1.toml`` starts from release 1.0's routed database
+and keeps ports, pins, pin order, outline, placement and the clock trees. Its
+only exceptions are the 160 removed cells. The goals come from the
+synthesized size of the changed cones (run record ``runs/eco1_first.rst``).
+
+=================  ======  ========
+figure             goal    1.1
+=================  ======  ========
+cells added        444     440
+cells removed      192     160
+cells resized      0       0
+cells moved        0       0
+nets routed again  1,202   826
+=================  ======  ========
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===================================================  ==============
+run                        what ran                                             result
+=========================  ===================================================  ==============
+``route-sixth``            release 1.0 rebuilt, synthesis to GDS                0 router
+                                                                                markers
+``eco1-first``             ECO 1: patched synthesis, cone search, the cones on  0 router
+                           the routed database, repair, routing, GDS            markers
+project checks             ``make checks eco1_checks`` on both databases        all PASS
+``signoff-seventh``        ``signoff run signoff/icefall_ndp.toml -j 7          SIGNOFF PASS,
+                           --record``                                           28 passed
+``signoff-eco1-first``     ``signoff run signoff/icefall_ndp_eco1.toml -j 7     SIGNOFF PASS,
+                           --record``, beside the one above                     29 passed
+``signoff-eco1-release``   ``signoff run signoff/icefall_ndp_eco1.toml          SIGNOFF PASS,
+                           --release`` on the same build (own ``--out``, 14     30 passed
+                           cores, 39 min)
+=========================  ===================================================  ==============
+
+``signoff/pending`` is empty.
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+Each figure is from ``signoff-eco1-first`` or from the project checks on
+``eco1-first``, as named. The checks read the ECO stage's parasitics, from
+sign-off's extractor.
+
+=======================================  ====================  ========================================
+figure                                   limit                 release 1.1
+=======================================  ====================  ========================================
+func setup, worst of SS, TT and FF       0 ps                  +69.2 ps at SS
+func hold                                0 ps                  +9.3 ps at FF
+shift setup and hold                     0 ps                  +4834.8 ps at SS, +4.6 ps hold at FF
+``core_clk`` insertion and skew, SS      350 ps, 80 ps         272.4 ps, 58.7 ps (checks)
+``phy_clk`` insertion and skew, SS       150 ps, 80 ps         142.5 ps, 36.7 ps (checks)
+lane clocks insertion and skew, SS       350 ps, 80 ps         95.6 ps, 17.1 ps (checks)
+lane input hold from the pin             0 ps                  +24.5 ps at FF (checks)
+Gray pointer datapath and bit skew       600 ps, 100 ps        294.5 ps, 63.8 ps (checks)
+burst throughput at 32 lanes             2.1 cycles a burst    2.000 (bench)
+static IR drop                           2% per rail           VDD 1.59%, VSS 1.48%
+power on the workload, TT                reported              141.3 mW, of it 109.6 mW in the SRAMs
+kit DRC deck                             no rule beyond a      none, in 137 of 682 windows (91,398
+                                         stock block's         markers in the 17 stock rules)
+placed cells                             104,000 at most       85,988
+wire length                              reported              885,263 um
+coverage of the patched RTL              90%                   99.5% of lines, 99.0% of branches
+mutants caught, patched RTL              85% and 70%           29 of 30, 19 of 20
+=======================================  ====================  ========================================
+
+What is open in 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's open items stand, except the command pair, which 1.1 mends,
+and the thin shift-mode hold, now +4.6 ps. Added by the ECO:
+
+* A running LDW or MACD that loses stream bursts to a pair waits for them;
+  the host resets the core and runs the program again. Flagging the loss in
+  hardware would be a further logic change (review row P2).
+* The outcome assumes DDR4 timing around the pair: a REF in the next cycle
+  would end the resynchronization before the pair's bursts arrive (row P7).
+* The ECO stage adds no flop and stops if the patched netlist needs one; a
+  step that puts new flops on their domain's chain in leaf order is not
+  written yet.
+* The ECO stage reads the worst hold paths 0.5 ps above sign-off, from the
+  output slew of the ``phy_clk`` mux cell. The release's own stages still
+  use the router's extraction.
+* The burst-to-result latency table comes from the RTL of 1.0; the ECO does
+  not touch that path.
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed block of commit 9731252, built by ``make signoff
 RUN=route-sixth SIGNOFF_RUN=signoff-sixth RECORD=--record`` from a clean
@@ -8,7 +152,7 @@ documents, run records and the hold buffer count script, none of which the
 build reads.
 
 What it contains
-----------------
+~~~~~~~~~~~~~~~~
 
 * The hand-off views of ``make views`` in ``build/icefall_ndp/views``: GDS,
   routed database, LEF abstract, Liberty models of the functional mode at SS
@@ -27,7 +171,7 @@ What it contains
   specification, section RTL freeze).
 
 How it was signed off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ==========================  ====================================================  ==============
 run                         what ran                                              result
@@ -46,7 +190,7 @@ project checks              ``make checks`` on ``route-sixth``                  
 ``signoff/pending`` is empty: no item is open at sign-off.
 
 Figures
--------
+~~~~~~~
 
 Each figure is from ``signoff-sixth`` or from the project checks on
 ``route-sixth``, as named. SS is 0.63 V and 100 C, FF 0.77 V and 0 C, TT
@@ -82,7 +226,7 @@ mutants caught                           85% and 70%           29 of 30, 19 of 2
 =======================================  ====================  ========================================
 
 What is open
-------------
+~~~~~~~~~~~~
 
 None of these blocks sign-off; each is listed with its best figure and
 cause.

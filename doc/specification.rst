@@ -1507,6 +1507,13 @@ check: the clock mux wrapper instantiates the SLVT AO22x2 in place of the
 RVT one. The function is unchanged, and the equivalence proof and the
 testbench cover it like any other change.
 
+Release 1.1 changes the RTL only through ECO 1 (``eco/eco1``), whose patch
+is applied to a copy in the build folder, so that ``rtl/`` stays release
+1.0's. Its reason is the command pair of section "Pairing and
+resynchronization", and the whole sign-off run of the ECO passed the
+testbench, coverage and the mutants on the patched RTL, and the match of the
+ECO's routed netlist with it.
+
 The outline joins the targets at the freeze. Sign-off's goals bound the die
 to 66,560 um2 and the core to 64,319 um2, the 304.34 x 218.70 um die and
 300.02 x 214.38 um core of the floorplan.

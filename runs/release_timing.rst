@@ -7,7 +7,7 @@ copies from ``hold_data`` (``core_clk`` tree) to ``destination_data``
 The flow's own timing after the routed ECO read the same class of path at
 +8.1 ps, and the ECO had sized its 8 ps margin on that reading. We timed the
 release database (``route/final.odb``) against the sign-off run
-``signoff_base10`` to find where the 5.8 ps come from.
+``signoff-sixth-rebuilt`` (release 1.0 rebuilt on this machine, commit 4770506) to find where the 5.8 ps come from.
 
 Cause
 -----

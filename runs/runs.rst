@@ -33,9 +33,19 @@ route-sixth            routed+ECO   +59.7       0         +8.1 (s)  0          0
 signoff-sixth          sign-off     +69.1       0         +2.3 (s)  0          0      SIGNOFF PASS, release 1.0   `route_fifth`_
 signoff-release        release      +69.1       0         +2.3 (s)  0          0      SIGNOFF PASS, 29 passed     `route_fifth`_
 drc-seed2, drc-seed3   DRC draws    n/a         n/a       n/a       n/a        0, 0   drc PASS on route-sixth     `route_fifth`_
+signoff-sixth-rebuilt  sign-off     +69.1       0         +2.3 (s)  0          0      1.0 rebuilt, SIGNOFF PASS   `release_timing`_
+eco1-trial             routed ECO   +59.8 (f)   0         +8.3 (s)  0          0      439 cells added, 160 gone   `eco1_first`_
+signoff-eco1-trial     sign-off     +69.2       0         +2.4 (s)  0          0      FAIL: record only           `eco1_first`_
+eco1-first             routed ECO   +69.1 (f)   0         +5.1 (s)  0          0      440 cells added, 160 gone   `eco1_first`_
+signoff-eco1-stale     sign-off     +69.2       0         +4.6 (s)  0          n/a    FAIL: GDS older than DEF    `eco1_first`_
+signoff-seventh        sign-off     +69.1       0         +2.3 (s)  0          0      1.0, SIGNOFF PASS, fb6d05a  `eco1_first`_
+signoff-eco1-first     sign-off     +69.2       0         +4.6 (s)  0          0      1.1, SIGNOFF PASS, fb6d05a  `eco1_first`_
+signoff-eco1-release   release      +69.2       0         +4.6 (s)  0          0      SIGNOFF PASS, 30 passed     `eco1_first`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
-The hold figures marked (s) are the shift mode's, at FF except for
+Rows marked (f) give the ECO stage's own timing, which uses sign-off's
+extraction from eco1-first on, and eco1-trial's the router's; their hold
+is the shift mode's at FF. The hold figures marked (s) are the shift mode's, at FF except for
 signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count is the KLayout deck's, all in the power grid.
 
 (1) Synthesis slack with ideal clocks and wires by fan-out, before any repair.
@@ -52,3 +62,5 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _hold_restitch: hold_restitch.rst
 .. _route_fourth: route_fourth.rst
 .. _route_fifth: route_fifth.rst
+.. _release_timing: release_timing.rst
+.. _eco1_first: eco1_first.rst
