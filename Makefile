@@ -261,30 +261,25 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 # Landing check: the flow through placement with its checks, then equivalence
 ci:
 	scripts/ci_signoff.sh function
-	scripts/ci_signoff.sh eco1_function
 	$(MAKE) place equivalence
 	@cat $(PLACE)/summary_func.txt
 	scripts/ci_signoff.sh early $(PLACE)/placed.def
 	FLOORPLAN_DEF=$(abspath $(PLACE))/placed.def $(LAYOUT) scripts/check_floorplan.tcl
 	LAYOUT_SHELL="$(LAYOUT)" scripts/check_floorplan_faults.sh $(PLACE)/placed.def $(BUILD)/floorplan_faults
 
-# Whole sign-off: release 1.0 and ECO 1 to GDS, the hand-off views, the
-# project checks on both routed databases, every check of the sign-off
-# command in both configurations (side by side, each with its own log), then
-# the tables of the integration notes, from the released design, which is
-# ECO 1's. RUN names the run in those tables.
-# RECORD=--record writes the runs' figures to runs/signoff.csv. Every step
+# Whole sign-off: the design to GDS, the hand-off views, the project checks
+# on the routed database, every check of the sign-off command, then the tables
+# of the integration notes. RUN names the run in those tables.
+# RECORD=--record writes the run's figures to runs/signoff.csv. Every step
 # runs, and a failure of any fails the target.
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 14
 RECORD ?=
-signoff: run_named gds views eco1_gds
-	@status=0; $(MAKE) -k checks eco1_checks || status=1; \
+signoff: run_named gds views
+	@status=0; $(MAKE) -k checks || status=1; \
 	    mkdir -p build/signoff; \
-	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
-	    signoff run signoff/$(ECO1_NAME).toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(ECO1_NAME).log 2>&1 & eco=$$!; \
-	    wait $$base || status=1; wait $$eco || status=1; \
-	    tail -3 build/signoff/$(DESIGN).log build/signoff/$(ECO1_NAME).log; \
-	    $(MAKE) integration_tables TABLE_ROUTE=$(ECO1_ROUTE) SIGNOFF_DIR=build/signoff/$(ECO1_NAME) || status=1; \
+	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN).log 2>&1 || status=1; \
+	    tail -n 3 build/signoff/$(DESIGN).log; \
+	    $(MAKE) integration_tables || status=1; \
 	    exit $$status
 
 clean:
@@ -402,5 +397,3 @@ table_power: run_named
 	@mkdir -p $(TABLES)
 	@python3 scripts/power_table.py $(SIGNOFF_RUN) $(SIGNOFF_DIR) $(TABLES)/power.rst
 
-# Functional ECOs on the released database
-include eco/eco1/eco1.mk

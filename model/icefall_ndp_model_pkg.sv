@@ -239,6 +239,7 @@ package icefall_ndp_model_pkg;
     bit        resync;
     bit        resync_known;
     bit        dropping;
+    int        queued_bursts;
 
     string log_prefix = "model";
 
@@ -306,6 +307,8 @@ package icefall_ndp_model_pkg;
         if (c != C_LATE_RESULTS)
           counter_known[c] = 0;
       resync_known = 0;
+      dropping = 1;
+      queued_bursts = 0;
     endfunction
 
     function void phy_reset();
@@ -325,6 +328,8 @@ package icefall_ndp_model_pkg;
       for (int c = 0; c < C_COUNT; c++)
         counter_known[c] = 0;
       resync_known = 0;
+      dropping = 1;
+      queued_bursts = 0;
     endfunction
 
     // A lane reset drops whatever the front held, and the sequencer may have
@@ -335,6 +340,8 @@ package icefall_ndp_model_pkg;
         counter_known[c] = 0;
       resync_known = 0;
       result_late_known = 0;
+      dropping = 1;
+      queued_bursts = 0;
     endfunction
 
     // A core reset that no burst outlives leaves the front and ECC counters at
@@ -347,6 +354,49 @@ package icefall_ndp_model_pkg;
         counter[quiet[i]] = 0;
         counter_known[quiet[i]] = 1;
       end
+    endfunction
+
+    // A reset that no burst, descriptor or read outlives moves the counters
+    // in a known way. A core reset clears the core's counters, and every reset
+    // puts the router into resynchronization until the next REF.
+    function void settled_reset(int which);
+    /* verilator no_inline_task */
+      bit known [C_COUNT];
+      bit late_known = result_late_known;
+      bit was_dropping = dropping;
+      for (int c = 0; c < C_COUNT; c++)
+        known[c] = counter_known[c];
+      case (which)
+        0: begin
+          core_reset();
+          for (int c = 0; c < C_COUNT; c++)
+            if (c != C_LATE_RESULTS) begin
+              counter[c] = 0;
+              counter_known[c] = 1;
+            end
+        end
+        1: begin
+          phy_reset();
+          for (int c = 0; c < C_COUNT; c++)
+            counter_known[c] = known[c];
+          counter[C_LATE_RESULTS] = 0;
+          counter_known[C_LATE_RESULTS] = 1;
+          result_late = 0;
+          result_late_known = 1;
+          if (!was_dropping)
+            bump(C_RESYNCS);
+        end
+        default: begin
+          lane_reset();
+          for (int c = 0; c < C_COUNT; c++)
+            counter_known[c] = known[c];
+          result_late_known = late_known;
+          if (!was_dropping)
+            bump(C_RESYNCS);
+        end
+      endcase
+      resync = 1;
+      resync_known = 1;
     endfunction
 
     // Traffic whose fate is decided by timing the bench does not control
@@ -540,6 +590,69 @@ package icefall_ndp_model_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // command pairs
+
+    function bit takes_descriptor(desc_t d);
+    /* verilator no_inline_task */
+      return d.kind != D_NONE;
+    endfunction
+
+    function bit host_side(desc_t d);
+    /* verilator no_inline_task */
+      return d.kind inside {D_WR_CONFIG, D_WR_INSTR, D_WR_OPERAND, D_WR_OTHER};
+    endfunction
+
+    function bit is_pair(desc_t first, desc_t second);
+    /* verilator no_inline_task */
+      return takes_descriptor(first) && takes_descriptor(second);
+    endfunction
+
+    // A burst that reaches the router while it drops and finds no descriptor
+    // of its own: the front still decodes it.
+    function void burst_unpaired(bit host_front, burst_t raw);
+    /* verilator no_inline_task */
+      bit [63:0] words [8];
+      bit [7:0] beat_ok;
+      bit poisoned;
+      decode_burst(raw, host_front, words, beat_ok, poisoned);
+      bump(C_BURSTS_DROPPED);
+    endfunction
+
+    // A WR or RD whose descriptor still waits in a router queue when a pair
+    // descriptor arrives, so its burst never reaches its target.
+    function void burst_queued(bit host_front, burst_t raw);
+    /* verilator no_inline_task */
+      bit [63:0] words [8];
+      bit [7:0] beat_ok;
+      bit poisoned;
+      decode_burst(raw, host_front, words, beat_ok, poisoned);
+      queued_bursts++;
+    endfunction
+
+    // Two commands with descriptors in one cycle. The pair descriptor counts
+    // as two, clears the queues and drops every burst until the next REF, its
+    // own bursts among them. With counted clear it found the descriptor FIFO
+    // not ready, and only the bursts are dropped, by a router that is
+    // resynchronizing already.
+    function void command_pair(desc_t first, burst_t first_burst, desc_t second, burst_t second_burst,
+                               bit counted = 1);
+    /* verilator no_inline_task */
+      if (counted) begin
+        counter[C_DESCRIPTORS_DROPPED] = counter[C_DESCRIPTORS_DROPPED] + 16'(2 + queued_bursts);
+        counter[C_BURSTS_DROPPED] = counter[C_BURSTS_DROPPED] + 16'(queued_bursts);
+        queued_bursts = 0;
+        if (!dropping)
+          bump(C_RESYNCS);
+        dropping = 1;
+        resync = 1;
+        resync_known = 1;
+      end
+      if (first.kind != D_REF)
+        burst_unpaired(host_side(first), first_burst);
+      if (second.kind != D_REF)
+        burst_unpaired(host_side(second), second_burst);
     endfunction
 
     function void dram_burst(desc_t d, burst_t raw);

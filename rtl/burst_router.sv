@@ -6,7 +6,8 @@
 // word follows its first. The router never stalls a front. After any reset,
 // overflow or pairing fault it drops bursts and descriptors until a REF passes
 // with both fronts idle, and at every such REF it clears and counts what is
-// left in the queues.
+// left in the queues. A pair descriptor, for two commands in one cycle, is
+// such a fault and counts as two dropped descriptors.
 module burst_router (
   input  logic         clk,
   input  logic         rst_n,
@@ -70,6 +71,7 @@ module burst_router (
   logic       take_write;
   logic       take_read;
   logic       take_ref;
+  logic       take_pair;
 
   assign descriptor_ready = 1'b1;
   assign descriptor_kind = descriptor_data[11:10];
@@ -77,6 +79,7 @@ module burst_router (
   assign take_write = descriptor_valid && descriptor_kind == DESCRIPTOR_KIND_WRITE;
   assign take_read = descriptor_valid && descriptor_kind == DESCRIPTOR_KIND_READ;
   assign take_ref = descriptor_valid && descriptor_kind == DESCRIPTOR_KIND_REF;
+  assign take_pair = descriptor_valid && descriptor_kind == DESCRIPTOR_KIND_PAIR;
 
   // queues; write entries hold {target, index}, read entries the target
   logic [9:0] write_queue [QUEUE_DEPTH];
@@ -130,6 +133,7 @@ module burst_router (
                      || dram_front_in_reset
                      || host_event_resync
                      || dram_event_resync
+                     || take_pair
                      || overflow
                      || host_orphan
                      || dram_orphan
@@ -339,7 +343,7 @@ module burst_router (
       event_resync <= enter_resync && !resync;
       event_ref_mismatch <= ref_check && !queues_empty;
       bursts_dropped <= 2'(host_first && !host_accept_first) + 2'(dram_first && !dram_accept_first);
-      descriptors_dropped <= (clear_queues ? queued : 6'd0) + 6'(descriptor_lost);
+      descriptors_dropped <= (clear_queues ? queued : 6'd0) + 6'(descriptor_lost) + {4'd0, take_pair, 1'b0};
     end
   end
 

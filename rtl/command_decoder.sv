@@ -127,8 +127,8 @@ module command_decoder
   end
 
   // MR3
-  // Both slots of a cycle see the MPR state from before the cycle. An MRS
-  // and a WR or RD in one cycle would break tMOD anyway.
+  // Slot 1 sees an MRS in slot 0 of its own cycle (slot1_mpr below), and of
+  // two MRS in one cycle the one in slot 1 is kept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mpr_enable <= 1'b0;
@@ -184,7 +184,8 @@ module command_decoder
 
   // access slot
   // Legal DDR4 timing allows one WR, RD or REF in a cycle. Should both slots
-  // carry one, slot 0 is decoded and slot 1 is dropped and flagged.
+  // carry one, the cycle pushes a single pair descriptor, on which the router
+  // resynchronizes. Open rows, MR3 and slot 0's result read decode as usual.
   logic        access_slot;
   logic        access_valid;
   logic        access_second;
@@ -262,6 +263,9 @@ module command_decoder
       end else if (window_hit[WINDOW_OPERAND]) begin
         descriptor_target = DESCRIPTOR_TARGET_OPERAND;
       end
+    end
+    if (access_second) begin
+      descriptor_kind = DESCRIPTOR_KIND_PAIR;
     end
   end
 

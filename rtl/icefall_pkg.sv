@@ -10,6 +10,7 @@ package icefall_pkg;
   localparam logic [1:0] DESCRIPTOR_KIND_WRITE = 2'd0;
   localparam logic [1:0] DESCRIPTOR_KIND_READ = 2'd1;
   localparam logic [1:0] DESCRIPTOR_KIND_REF = 2'd2;
+  localparam logic [1:0] DESCRIPTOR_KIND_PAIR = 2'd3;
 
   localparam logic [2:0] DESCRIPTOR_TARGET_NONE = 3'd0;
   localparam logic [2:0] DESCRIPTOR_TARGET_CONFIG = 3'd1;

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Sign-off steps of the landing check
 #   ci_signoff.sh function          lock, design, bench, mutants and coverage on the RTL
-#   ci_signoff.sh eco1_function     the same on the patched RTL of ECO 1
 #   ci_signoff.sh early DATABASE    constraints and taps on a placed DEF or a netlist
 set -euo pipefail
 
@@ -12,10 +11,6 @@ case "${1:-}" in
 function)
     signoff run "$config" -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
     ;;
-eco1_function)
-    make -s eco1_sources
-    signoff run signoff/icefall_ndp_eco1.toml -j "$cores" --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco1_function
-    ;;
 early)
     database=${2:?name the placed DEF or the synthesized netlist}
     if [[ ! -s $database ]]; then
@@ -25,7 +20,7 @@ early)
     signoff run "$config" -j "$cores" --early "$database"
     ;;
 *)
-    echo "usage: $0 function | eco1_function | early DATABASE" >&2
+    echo "usage: $0 function | early DATABASE" >&2
     exit 2
     ;;
 esac

@@ -25,25 +25,13 @@ full.
 * the reference model and the bench: the pair's outcome, and directed cases
   for every pair in mid-traffic and in the first cycle after each reset.
 
-``eco1.mk`` applies the patch in ``build/icefall_ndp_eco1/src``, synthesizes
-the patched RTL with the release's script and settings, finds the changed
-register inputs by equivalence and copies their cones onto release 1.0's
-routed database (``flow/eco_functional.tcl``). The released sources and
-scripts stay as they are, so ``make signoff`` rebuilds release 1.0 unchanged
-beside the ECO. The ECO has its own sign-off configuration,
-``signoff/icefall_ndp_eco1.toml``, with the same limits and constraints and a
-``[frozen]`` table that starts from the release's routed database.
-
-Targets:
-
-==================  ==========================================================
-``eco1_sources``    the patched copy and its design description
-``eco1_synth``      synthesis of the patched RTL
-``eco1_cones``      changed register inputs, their cones and the edit list
-``eco1_route``      the cones on the routed database, repaired and routed
-``eco1_frozen``     the ``[frozen]`` exceptions from the cells removed
-``eco1_gds``        GDS of the ECO's layout
-``eco1_checks``     the project's checks on the ECO's routed database
-``eco1_views``      the hand-off views of the ECO's layout
-``eco1_picture``    the picture of the ECO's routed layout, ``doc/layout_eco1.png``
-==================  ==========================================================
+The patch is folded into ``rtl/``, ``model/`` and ``tb/`` on main, after
+release 1.1, and no longer applies there. It stays here as the record of the
+change. Release 1.1 (release 1.0 with this ECO on its routed database) is
+rebuilt by ``make signoff`` at commit 1250857, whose ``eco1.mk`` applied the
+patch in ``build/icefall_ndp_eco1/src``, synthesized the patched RTL, found
+the changed register inputs by equivalence and copied their cones onto
+release 1.0's routed database. The stage that did this
+(``flow/eco_functional.tcl``, ``scripts/eco_cones.py``,
+``scripts/eco_frozen.py`` and the equivalence search in ``tools/``) stays on
+main for the next functional ECO.
