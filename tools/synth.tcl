@@ -49,10 +49,19 @@ foreach line $lines {
 read_rtl -top $top -parameter LANES=$::env(LANES) {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Clock gates for core_clk enables
+# Banks of 16 to 64 bits that share an enable get a gate. The phy_clk and
+# lane clock registers stay ungated, and with them the modules that mix
+# phy_clk with core_clk. The gate's test enable comes tied low and is joined
+# to scan_en in the floorplan.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16 -max_bits 64 \
+    -except {u_command_decoder.* u_return_path.* *_mirror.* *u_lane_buffer.* *u_descriptor_fifo.* *u_result_read_fifo.*}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/$top.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Equivalence of a placed database with the RTL
 #
-# Words: work folder, placed database, stages folder of synthesis. The
+# Words: work folder, placed database, hints folder of synthesis (with its
+# stages and the clock gates it inferred). The
 # Makefile exports DESIGN, LANES, THREADS, BUDGET_S, CLOCKS, LIB_FILES and
 # RTL_FILES.
 set -euo pipefail
 
 work=$1
 database=$2
-stages=$3
+hints=$3
 tools=$(cd "$(dirname "$0")" && pwd)
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -23,7 +24,7 @@ for library in $LIB_FILES; do
         *) cp "$library" "$work/liberty/" ;;
     esac
 done
-cp -r "$stages" "$work/stages"
+cp -r "$hints" "$work/hints"
 
 # Reference without the scan outputs, which the RTL ties low
 gatesyn ref --top "$DESIGN" -G "LANES=$LANES" --remove-port scan_out \
