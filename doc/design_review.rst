@@ -361,3 +361,127 @@ release 1.0 that the change mends.
      - Updated.
      - the review of the documents; the router's pair input is covered by
        ``test=spacing``, ``test=stopped_lanes`` and ``test=resets_minimum``
+
+Release 1.2: clock gating and hold repair
+-----------------------------------------
+
+The plan of release 1.2 (specification, sections "Clock gating" and "Hold
+repair") changes the clock architecture, and was reviewed by a reviewer who
+had the requirements, the specification, the plan and the baseline record
+alone. The reviewer ran cases through the plan and recomputed its figures
+from the baseline record and the kit's Liberty. No case was found in which a
+gate changes what a register or a macro loads. The rows name the run or
+check that answers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Nothing bounded the macro clock arrival behind its gate. An ICGx8DC
+       takes 48 ps at SS into the macro pin where release 1.1's buffer took
+       29 ps, and a macro clocked that much after its registers would take
+       the result macros' write data from a need of 33 ps to about 57 ps,
+       break the unbuffered operand write data at FF and push the
+       ``core_clk`` skew past 80 ps.
+     - serious
+     - ``scripts/macro_clocks.tcl`` prints each macro's arrival against the
+       median of the registers that feed it, with a bound of 15 ps late.
+       With the tree builder hanging the gates, every macro of the first
+       routed run comes 3.5 to 19.9 ps before its registers at SS and at
+       most 6.6 ps after them at FF (release 1.1: 0.2 to 17.4 ps before at
+       SS, at most 7.8 ps after at FF).
+     - ``make macro_clocks``, the clock tree check (macro pins counted),
+       sign-off setup and hold
+   * - G2
+     - The plan put the gate's lead at about 30 ps, below the library
+       figures (ICGx2 37 to 66 ps, enable setup 71 ps; ICGx8DC 48 ps, 119
+       ps), and the aligner enable takes the front's worst setup path.
+     - moderate
+     - Library figures in the plan. The worst enable slack of each kind of
+       gate is listed: on the first routed run 203.4 ps at SS for the
+       macros, 205.3 ps for the inferred gates, 266.4 ps for release 1.0's
+       and 502.7 ps for the entry gates. The aligner gates stay.
+     - ``make macro_clocks``, sign-off setup
+   * - G3
+     - An asserting core reset reaches the result macros' ``ce`` and ``we``
+       in the same cycle through the result-read FIFO's flush, with no
+       register. A reset that falls just before a clock edge moves a gate
+       enable inside its setup window, and the gate can pass a runt pulse
+       while the macro's inputs change.
+     - moderate
+     - Not fixed in release 1.2. The same path reached the macros' ``ce_in``
+       and ``we_in`` pins in release 1.1 with the same outcome for the row
+       being accessed; the gate moves the hazard onto the macro clock but
+       adds no new path. The fix is a registered copy of the core reset for
+       the result macros' controls, an RTL change of the result path that
+       needs its own bench run, and it is listed as open in the README.
+     - none: open
+   * - G4
+     - The 5 ps tree-stage margin rested on routing raising every class,
+       which the baseline does not show for the other functional paths and
+       the ECO's cells (13 and 17 ps lost from tree to routed stage).
+     - moderate
+     - The reason is restated: the route stage's 10 ps repair on global
+       routes takes what the tree stage leaves, and the routed ECO times
+       with sign-off's extraction. The first routed runs of release 1.2
+       left 5 and 2 endpoints under 5 ps for the ECO stage.
+     - ECO stage endpoint count in the run record, sign-off hold
+   * - G5
+     - One delay cell for each lane input and two for each ``cmd_`` input
+       do not reach the need with a 5 ps margin on the weak edge of HB4xp67,
+       and the goal of 5,500 had no derivation.
+     - moderate
+     - The derivation is in the baseline record class by class (3,915
+       cells, with about 40% above it for the gated clocking), and the text
+       gives one or two cells for the lanes and three for ``cmd_``.
+     - the hold cell count check (``make check_hold_cells``), sign-off hold
+   * - G6
+     - Fourteen inferred gates sit behind the release 1.0 gates of the
+       instruction burst buffer and configuration packet and save no clock
+       power, and their registers were counted twice.
+     - minor
+     - They are kept, because they take the place of 792 enable
+       multiplexers, and the counts are restated (about 5,490 registers
+       newly stopped).
+     - the synthesis register record
+   * - G7
+     - Behind a gate a macro's read data holds the last word, where the
+       testbench's model makes it unknown after a cycle without ``ce``, so
+       a reader that took stale data would no longer fail the bench.
+     - minor
+     - Stated in the specification as a weakness of the locked testbench.
+       Release 1.1's bench, with the macros clocked on every edge, passed
+       on the same readers.
+     - none: listed weakness
+   * - G8
+     - The floorplan stage joined the inferred gates to ``scan_en`` by
+       name and only printed a count, so a renamed gate would keep its test
+       enable low.
+     - minor
+     - The stage fails unless every register gate has ``scan_en`` on its
+       test enable. The macro gates' test enable is tied low by design and
+       the text says so.
+     - the floorplan stage, the scan shift check on every chain
+   * - G9
+     - Figures of the plan did not match the records: 11.8 mW of enable
+       registers (11.6), 67,699 cells (release 1.1 synthesized to 68,063),
+       some 40 ps of derate spread (about 30), two cycles of settling (one),
+       and a mid-range delay against a maximum for HB4xp67 and BUFx4.
+     - minor
+     - Corrected. The 58,404 cells are measured, and the buffer trees of the
+       removed enables account for the reduction beyond the multiplexers.
+     - the documents
+   * - G10
+     - The sign-off crossing entry ``*return_entry*`` matched the new entry
+       gates and their clock nets, and the synthesis exceptions left the
+       mirrors' core-side hold registers to the tool's own rule.
+     - minor
+     - Register-only patterns in the sign-off configuration and the
+       constraints, and ``*_mirror.*`` in the exceptions.
+     - sign-off crossings and sdc checks

@@ -100,11 +100,9 @@ There are 20 functional clocks and one scan clock.
 
 All clocks are asynchronous to each other for timing. The lane clocks are
 divided strobes. They are mesochronous to ``phy_clk`` at an unknown phase, but
-nothing in the design relies on that, and they stop between bursts. The
-SRAM clock pins are on the core register tree: each macro has a clock buffer
-of its own beside the nearest leaf buffer of the tree, fed from that leaf's
-input, so the macro is clocked with the flops around it and its 25 fF pin
-does not slow the branch.
+nothing in the design relies on that, and they stop between bursts. Each
+SRAM is clocked through a clock gate of its own, which the core register tree
+drives like any other gate (section "Clock gating").
 
 Every functional clock passes through a ``clock_mux`` wrapper that selects
 ``scan_clk`` when ``test_mode`` is high. The instances are
@@ -137,10 +135,9 @@ limit of 150 ps. The phy_clk tree is built ahead of the other trees, so that
 the ``scan_clk`` tree is balanced against its real latency behind the mux.
 
 Clock gates are used only through the ``clock_gate`` wrapper, an integrated
-clock gate whose test enable is tied to ``scan_en``. A gated register
-therefore clocks on every ``scan_clk`` edge in shift. The gates sit on wide
-core registers that load rarely: the configuration packet buffer, the
-instruction burst buffer, the accumulators and the store register.
+clock gate whose test enable is tied to ``scan_en``, or are inferred by
+synthesis with the same test enable. A gated register therefore clocks on
+every ``scan_clk`` edge in shift. Section "Clock gating" lists the gates.
 
 There are two modes, and both are signed off.
 
@@ -605,6 +602,183 @@ used by the flow's queries.
      - ``core_clk``
      - counters and flags, status words 0 to 6
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.1 clocked every macro and most core registers on every edge. Its
+workload at TT took 141.3 mW, 64 mW of it the fixed charge for IR, and the
+macros took 45.6 mW of the rest although ``ce`` is asserted in only 0.3% to
+25% of the cycles, because the typical-only view charges each clock edge
+whatever ``ce_in`` is. Registers took 18.1 mW, 11.6 mW of it in the enable
+registers, which clock on every edge and mostly reload their own value (run
+record "Power and hold cells of release 1.1"). From release 1.2 the macros and the large core banks are
+gated. The macro figures below rest on that view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - where
+     - enable
+     - registers
+   * - 16, one a macro
+     - ``u_clock_gate`` in each SRAM wrapper
+     - ``ce``
+     - the macro's clock pin
+   * - 4
+     - ``u_return_path.g_return_entry[0..3]``
+     - the entry's write, one cycle after the return pointer moves
+     - 576 a gate
+   * - 72
+     - ``u_*_front.u_lane_aligner.g_lane[0..8].g_entry[0..3]``
+     - ``lane_valid`` and the entry's write pointer
+     - 33 a gate
+   * - 28, inferred
+     - ``clockgate$_1`` .. by synthesis
+     - the shared enable of a bank of 16 to 64 bits
+     - 1,601: instruction burst buffer, router write and stream words,
+       sequencer queues, configuration packet
+   * - 4
+     - configuration packet, instruction burst buffer, accumulators, store
+       register (release 1.0)
+     - as in release 1.0
+     - 2,054
+
+The macro gate's test enable is tied low, because no macro is on a scan
+chain. The macro is clocked only in cycles with ``ce`` high, where the
+fakeram view acts anyway, so the function is unchanged. The layout sets the
+gate to ICGx8DC, which gives about 35 ps of slew into the 25 fF macro pin at
+TT where the wrapper's ICGx2 gives 104 ps against the 60 ps limit. The tree
+builder hangs each gate where its branch, the gate and the macro pin come out
+level with the registers around it, as it does for the register gates.
+Release 1.1 had taken the bare macro pins off the tree, because the builder
+put them on a tree of their own clocked well ahead of the flops, and gave
+each macro a buffer of its own. That step is gone, so no gate is left
+without a load. ``scripts/macro_clocks.tcl`` (``make macro_clocks``) prints
+each macro's clock arrival against the median arrival of the registers that
+feed it, at SS and FF. A macro clocked later than its registers needs more
+hold at its inputs and loses setup on its read data, so the bound is that no
+macro comes more than 15 ps after them. The figures against release 1.1 are
+in the run record of the first routed run of release 1.2.
+
+Behind its gate a macro's read data holds the last word read, where the
+kit's view and the testbench's model make it unknown after a cycle without
+``ce``. Every reader of read data takes it only in the cycle after a read
+(section "Wrappers"), so nothing changes for the design, but the testbench
+no longer shows a reader that takes it later. Release 1.1's testbench, whose
+macros are clocked every cycle, passed on the same readers.
+
+The return FIFO entries and the aligner queues are gated in the RTL, because
+synthesis keeps a multiplexer wherever an enable lies on a path with a
+crossing exception, and both do: the return entries are read across the
+``phy_clk`` bound, and ``lane_valid`` comes from the lane buffer entries'
+valid bit across the ``core_clk`` bound. Each write condition becomes the
+gate's enable, and the register loads on every gated edge. The enable of the
+aligner gates then stands under the same 1,000 ps bound from the lane buffer
+entries as the data, which leaves one core cycle before the entry is read,
+and the entry's valid bit reaches the enable only together with the
+synchronized fill, so it cannot open a gate by itself.
+
+Synthesis infers the other gates, for banks of 16 to 64 bits that share a
+timed enable, and ties their test enable low. The floorplan stage joins each
+to ``scan_en``. The ``phy_clk`` registers, the lane clock registers, the
+FIFOs between domains and the modules that mix ``phy_clk`` and ``core_clk``
+get none, and so do the mirrors, whose hold registers stand under a
+crossing exception. The ``phy_clk`` banks hold 1,758 enable registers for 1.75 mW, and
+a gate would add its delay to a tree that reads 142.5 ps of its 150 ps at SS.
+The lane buffer entries take 0.9 mW in all, and a gate before them would add
+its delay to the lane tree, which every lane data input pays for in hold at
+FF. Fourteen of the inferred gates sit behind the release 1.0 gates of the
+instruction burst buffer and the configuration packet, whose 792 registers
+already took almost no clock power. These take the per-word enables there,
+which saves their 792 multiplexers, not power, and adds a second gate delay
+on branches whose enables keep over 200 ps of setup slack.
+
+Every gate's enable is timed to the rising edge at the gate's clock pin, in
+both corners. That edge comes earlier than at the registers behind it by the
+gate and its branch: at SS ICGx2 takes 37 to 66 ps into 3 to 12 fF and
+ICGx8DC 48 ps into a macro pin, and their enables need 71 and 119 ps of
+setup, where a scan flop's D pin needs 33 ps. ``scripts/macro_clocks.tcl``
+lists the worst enable slack of each kind of gate. The tree builder balances
+the gated branches against the free ones, and its skew bound is 35 ps, below
+the 50 ps of release 1.1, because the derates at SS already spread the early
+and late arrivals of a 300 ps tree by about 30 ps. The floorplan stage fails
+unless every register gate has ``scan_en`` on its test enable. The macro
+gates keep theirs tied low: no macro is on a scan chain, and in shift a
+macro is clocked only where its ``ce`` happens to be high, as any macro
+input was free in shift in release 1.1.
+
+Expected figures, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - expected
+     - from
+   * - macros
+     - 45.6 mW
+     - about 6 mW
+     - 39.3 mW of macro clock energy in cycles without ``ce``, less the gates
+   * - registers
+     - 18.1 mW
+     - about 11.5 mW
+     - about 5,490 registers that mostly reloaded their value no longer clock
+       in idle cycles
+   * - cells at synthesis
+     - 68,063
+     - 58,404 (measured)
+     - a multiplexer fewer for each of about 6,280 gated registers, and the
+       buffer trees of their enables (3,054 buffers and inverters fewer)
+   * - whole workload
+     - 141.3 mW
+     - under 100 mW
+     - the goal is 110 mW
+
+Hold repair
+~~~~~~~~~~~
+
+The kit's delay cells (HB1xp67 to HB4xp67, RVT) are barred with the other
+``*xp*`` cells and freed for hold repair alone. At FF with a light load
+HB4xp67 gives 39.5 to 55.0 ps at the area of BUFx4, which gives 17.7 to
+23.1 ps, so one delay cell takes the place of a chain of buffers. The stages
+repair hold to these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - hold margin
+     - reason
+   * - clock tree
+     - placement estimate
+     - 5 ps
+     - in release 1.1 routing raised the 10th-percentile hold slack of the
+       lane, ``cmd_``, scan and result write classes by 4 to 15 ps, so padding
+       them 15 ps early was spent twice
+   * - global route
+     - global routes
+     - 10 ps
+     - the other functional paths and the ECO's cells lost 13 and 17 ps from
+       the tree stage to the routed stage in release 1.1; this repair takes
+       what the tree stage left
+   * - routed ECO
+     - sign-off's extraction
+     - 5 ps
+     - the stage's timing agrees with sign-off within 0.5 ps, and the shift
+       hold at FF keeps the 5 ps of release 1.1
+
+The route and routed ECO stages time with sign-off's extraction, as the
+functional ECO stage does. The first routed run of release 1.2 left five
+endpoints under 5 ps for the ECO stage. The lane data inputs need 32.5 ps at
+the median and 43.6 ps at most at FF without their cells, so one delay cell
+covers most and two the slowest. The ``cmd_`` inputs need about 95 ps, which
+takes three on the weak edge. The result macros' write data needs at most
+33 ps. The goal of 5,500 hold cells is derived class by class in the
+baseline record. No hold exception inside one clock is used.
+
 Wrappers
 ~~~~~~~~
 
@@ -621,7 +795,8 @@ Every kit cell is behind a wrapper, so the rest of the RTL is portable.
      - INVx2_ASAP7_75t_R and AO22x2_ASAP7_75t_R, for a static ``test_mode``
    * - ``clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gclk``
-     - ICGx2_ASAP7_75t_R, ``test_enable`` on its SE pin
+     - ICGx2_ASAP7_75t_R, ``test_enable`` on its SE pin; the layout sizes the
+       macro gates to ICGx8DC
    * - ``sync_cell #(WIDTH)``
      - ``clk``, ``d``, ``q``
      - two flops a bit, no reset
@@ -632,7 +807,7 @@ Every kit cell is behind a wrapper, so the rest of the RTL is portable.
    * - ``sram_256x64``
      - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
        ``rdata[63:0]``
-     - fakeram_256x64
+     - a ``clock_gate`` on ``ce`` and fakeram_256x64
    * - ``sram_256x128``
      - as above, 128-bit data
      - fakeram_256x128
@@ -1507,12 +1682,21 @@ check: the clock mux wrapper instantiates the SLVT AO22x2 in place of the
 RVT one. The function is unchanged, and the equivalence proof and the
 testbench cover it like any other change.
 
-Release 1.1 changes the RTL only through ECO 1 (``eco/eco1``), whose patch
-is applied to a copy in the build folder, so that ``rtl/`` stays release
-1.0's. Its reason is the command pair of section "Pairing and
-resynchronization", and the whole sign-off run of the ECO passed the
-testbench, coverage and the mutants on the patched RTL, and the match of the
-ECO's routed netlist with it.
+Release 1.1 changed the RTL only through ECO 1 (``eco/eco1``), whose patch
+was applied to a copy in the build folder. Its reason is the command pair of
+section "Pairing and resynchronization", and the whole sign-off run of the
+ECO passed the testbench, coverage and the mutants on the patched RTL, and
+the match of the ECO's routed netlist with it. After release 1.1 the patch is
+folded into ``rtl/``, ``model/`` and ``tb/``.
+
+Release 1.2 adds the clock gates of section "Clock gating": one in each SRAM
+wrapper, one for each return FIFO entry and one for each aligner queue entry,
+with the ``scan_en`` ports that the return path, the receive fronts and the
+aligners need for them. The reason is the baseline record of release 1.1,
+where the idle macros and the enable registers that reload their own value
+take 57 of the 77 mW that the workload's cells draw. The write conditions
+become the gates' enables, so the function is unchanged, and the testbench
+locked for release 1.2 runs on this RTL.
 
 The outline joins the targets at the freeze. Sign-off's goals bound the die
 to 66,560 um2 and the core to 64,319 um2, the 304.34 x 218.70 um die and
