@@ -55,6 +55,6 @@ set_false_path -hold -from $core_entries -to [get_clocks core_clk]
 # and phy_clk reads it no earlier than two of its cycles after the pointer
 # reaches the first stage. The 1000 ps bound keeps the data in place 500 ps
 # before that.
-set return_entries [get_cells *return_entry*]
+set return_entries [get_cells {*return_entry_tag* *g_return_entry*entry_data*}]
 set_max_delay 1000 -ignore_clock_latency -from $return_entries -to [get_clocks phy_clk]
 set_false_path -hold -from $return_entries -to [get_clocks phy_clk]

@@ -396,6 +396,7 @@ module icefall_ndp #(
     .lane_first(host_lane_first),
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
+    .scan_enable(scan_en),
     .word_valid(host_word_valid),
     .word_first(host_word_first),
     .word_data(host_word_data),
@@ -417,6 +418,7 @@ module icefall_ndp #(
     .lane_first(dram_lane_first),
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
+    .scan_enable(scan_en),
     .word_valid(dram_word_valid),
     .word_first(dram_word_first),
     .word_data(dram_word_data),
@@ -527,6 +529,7 @@ module icefall_ndp #(
   return_path u_return_path (
     .core_clk(core_clock),
     .core_rst_n(core_reset_n),
+    .scan_enable(scan_en),
     .result_read_valid(result_read_valid),
     .result_read_ready(result_read_ready),
     .result_read_data(result_read_data),

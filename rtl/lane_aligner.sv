@@ -7,6 +7,7 @@
 module lane_aligner (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic         flush,
   input  logic [8:0]   lane_valid,
   input  logic [8:0]   lane_first,
@@ -71,10 +72,24 @@ module lane_aligner (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lane_valid[lane]) begin
-        queue_word[lane][write_pointer[lane][1:0]] <= {lane_first[lane], lane_data[32*lane +: 32]};
+    // Each queue entry has its own clock gate, opened by the write to it.
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (lane_valid[lane] && write_pointer[lane][1:0] == 2'(entry)),
+        .test_enable (scan_enable),
+        .gclk        (entry_clk)
+      );
+
+      logic [32:0] entry_word;
+
+      always_ff @(posedge entry_clk) begin
+        entry_word <= {lane_first[lane], lane_data[32*lane +: 32]};
       end
+
+      assign queue_word[lane][entry] = entry_word;
     end
   end
 

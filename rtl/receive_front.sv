@@ -13,6 +13,7 @@ module receive_front (
 
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_enable,
   output logic         word_valid,
   output logic         word_first,
   output logic [255:0] word_data,
@@ -93,6 +94,7 @@ module receive_front (
   lane_aligner u_lane_aligner (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_enable(scan_enable),
     .flush(resynchronizing),
     .lane_valid(buffer_word_valid),
     .lane_first(buffer_word_first),

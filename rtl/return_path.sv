@@ -12,6 +12,7 @@ module return_path
   // core side
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_enable,
   input  logic         result_read_valid,
   output logic         result_read_ready,
   input  logic [14:0]  result_read_data,
@@ -136,10 +137,25 @@ module return_path
     );
   end
 
-  always_ff @(posedge core_clk) begin
-    if (data_pending) begin
-      return_entry_data[data_address] <= encoded_data;
+  // Each entry has its own clock gate, so the 576 bits of the three idle
+  // entries take no clock.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_return_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (data_pending && data_address == 2'(entry)),
+      .test_enable (scan_enable),
+      .gclk        (entry_clk)
+    );
+
+    logic [575:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= encoded_data;
     end
+
+    assign return_entry_data[entry] = entry_data;
   end
 
   // phy side: return FIFO read

@@ -8,8 +8,18 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  logic macro_clk;
+
+  // The macro's clock runs only in cycles that access it.
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(1'b0),
+    .gclk(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),
