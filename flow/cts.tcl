@@ -12,110 +12,33 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# The tree builder would put the 16 macros on a tree of their own, clocked
-# well ahead of the flops around them. They are taken off here and hung on the
-# register tree below.
-set srams {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend srams [list $inst [$pin getNet]]
-    $pin disconnect
-}
-
 # Trees
 # Skew is capped below the specification's 80 ps to leave room for routing,
 # and the sink slew is held to keep the typical corner under 60 ps. SLVT
 # buffers take about 40 ps off the core and PHY insertion. Gates in the tree
 # are not copied, so that the netlist keeps one clock gate per enable.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_max_skew 50
+set clock_max_skew 35
 set clock_max_slew 60
 source $::env(FLOW_DIR)/phy_tree.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr root_only \
     {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
 
-# SRAM clocks
-# A macro clock pin loads its net with 25 fF, and hung straight on a net of
-# the tree it slowed every branch below (389 ps slews). Each macro gets a
-# buffer of its own instead, beside the nearest leaf buffer and on that leaf's
-# input, so it is clocked with the flops around it. Gated branches are passed
-# over, since the macros run on every core edge. The macro inputs need 50 ps
+# Macro clocks
+# Each macro is clocked through its wrapper's gate, and the tree builder
+# hangs the gate where its branch, the gate and the 25 fF macro pin come out
+# level with the registers around it, as it does for the register banks'
+# gates. Release 1.1 took the macro pins off the tree and gave each a buffer
+# beside the nearest leaf, because the builder put bare macro pins on a tree
+# of their own, clocked well ahead of the flops. The macro inputs need 50 ps
 # of hold, which hold repair gives.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc ungated_core_branch {net} {
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        if {[string match *u_core_clock_mux* [$inst getName]]} {
-            return 1
-        }
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-set leaves {}
+set macro_gates 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set driver [driver_of [[$inst findITerm CLK] getNet]]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    if {[dict exists $leaves [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} continue
-    if {[ungated_core_branch [[$leaf findITerm A] getNet]]} {
-        dict set leaves [$leaf getName] [list $leaf {*}[$leaf getLocation]]
-    }
+    if {![string match *u_macro.u_clock_gate.u_gate_cell [$inst getName]]} continue
+    [[$inst findITerm GCLK] getNet] setSigType CLOCK
+    incr macro_gates
 }
-puts "sram clocks: [dict size $leaves] ungated leaf buffers on the core tree"
-
-set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
-set index 0
-foreach entry $srams {
-    lassign $entry sram original
-    set pin [$sram findITerm clk]
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 1e18
-    dict for {name leaf} $leaves {
-        lassign $leaf inst x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $inst
-        }
-    }
-    set feed [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $sram_clock_master sram_clock_buffer_$index]
-    $buffer setLocation {*}[$nearest getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    puts [format "sram clock: %s from %s beside %s, %.1f um away" [$sram getName] [$buffer getName] \
-        [$nearest getName] [expr {$best / double($dbu)}]]
-    if {[llength [$original getITerms]] + [llength [$original getBTerms]] == 0} {
-        odb::dbNet_destroy $original
-    }
-    incr index
-}
+puts "macro clocks: $macro_gates macro gates on the core tree"
 
 # Tree roots beside their muxes
 # The tree builder puts each root buffer amid its sinks, which left the PHY
@@ -190,10 +113,12 @@ foreach scene $scenes {
 
 # Repair at both corners and in both modes
 set setup_margin_cts 20
-set hold_margin_cts 15
+set hold_margin_cts 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_cts
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

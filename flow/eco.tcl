@@ -12,6 +12,9 @@ source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/signoff_parasitics.tcl
+source [file join [file dirname $::env(LAYOUT_HOOKS)] timing_hooks.tcl]
+time_gates_as_signoff
 set_dont_use $dont_use_cells
 foreach mode $modes {
     set_mode $mode
@@ -21,8 +24,9 @@ set_mode func
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# One set of extraction rules serves both corners.
-read_spef $::env(SPEF_FILE)
+# The route stage's parasitics are sign-off's, and one set of extraction
+# rules serves both corners.
+eco_read_parasitics $::env(SPEF_FILE)
 
 # Worst hold slack over the scenes, in ps
 proc worst_hold {} {
@@ -70,8 +74,8 @@ proc snapshot {block} {
 # buffers onto paths that already met the margin (843 for four endpoints in a
 # trial on route-fifth), so each missing endpoint gets one buffer before its
 # pin instead, and the loop runs again until none misses.
-set eco_hold_margin 8
-set eco_buffer BUFx2_ASAP7_75t_R
+set eco_hold_margin $routed_hold_margin
+set eco_buffer $eco_hold_cell
 set eco_setup_floor 50
 set eco_rounds 4
 
@@ -187,9 +191,7 @@ write_def $stage_dir/final.def
 write_verilog $stage_dir/final.v
 report_wire_length -summary
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
+eco_extract_parasitics $stage_dir/final.spef
 puts [format "eco: worst hold slack after %.1f ps" [worst_hold]]
 
 set report_stage "after the ECO, extracted parasitics"

@@ -12,8 +12,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area
-# Flops are counted at the size of their scan twins, which replace them below.
+# Outline
+# The outline is release 1.0's, which its pins and pin order are placed on.
+# The cell area is counted for the utilization only, with flops at the size
+# of their scan twins, which replace them below.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,13 +38,13 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width $fixed_core_width
+set core_height $fixed_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (utilization %.1f%%), die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $die_width $die_height]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
@@ -58,6 +60,7 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source $::env(FLOW_DIR)/pdn.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
 source $::env(FLOW_DIR)/scan_swap.tcl
 set_dont_use $dont_use_cells
 buffer_ports -buffer_cell $port_buffer

@@ -5,6 +5,9 @@ source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/signoff_parasitics.tcl
+source [file join [file dirname $::env(LAYOUT_HOOKS)] timing_hooks.tcl]
+time_gates_as_signoff
 set_dont_use $dont_use_cells
 foreach mode $modes {
     set_mode $mode
@@ -23,10 +26,17 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 set route_setup_margin 10
 set route_hold_margin 10
 estimate_parasitics -global_routing
+# Slews keep 15% in hand, since sign-off's extraction read one INVx1 net of
+# nine loads at 354 ps against the 320 ps limit where the global routes met
+# it (run record of the first routed run of release 1.2). The second pass
+# takes the nets that setup repair builds.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $route_setup_margin
+repair_design -slew_margin 15
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -55,9 +65,9 @@ write_db $stage_dir/routed.odb
 report_wire_length -summary
 
 # Extracted parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
-read_spef $stage_dir/routed.spef
+# The extraction is sign-off's, in a session of its own, since the router's
+# own read thin hold paths of release 1.0 5.8 ps better than sign-off.
+eco_extract_parasitics $stage_dir/routed.spef
 
 set report_stage "detailed route, extracted parasitics"
 source $::env(FLOW_DIR)/timing.tcl

@@ -1,8 +1,10 @@
 # Layout settings of icefall_ndp, by stage (lengths in um)
 
 # Floorplan
-set core_utilization 0.52
-set aspect_ratio 1.4
+# The core is the one sized at RTL freeze from 52% utilization at an aspect
+# ratio of 1.4, and it stays for the pins and pin order of release 1.0.
+set fixed_core_width 300.02
+set fixed_core_height 214.38
 set core_margin 2.16
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
@@ -67,8 +69,16 @@ set place_density 0.60
 set max_fanout 24
 set setup_margin 0
 
+# Hold repair
+# The kit's delay cells are barred with the other *xp* cells and freed for
+# hold repair alone. At FF with a light load HB4xp67 gives about 45 ps at the
+# area of BUFx4, which gives 23 ps.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set routed_hold_margin 5
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+
 # Clock trees
-set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_gate ICGx8DC_ASAP7_75t_R
 set phy_root_buffer BUFx24_ASAP7_75t_SL
 set phy_tree_buffer BUFx16f_ASAP7_75t_SL
 set phy_trunk_layers M6-M7

@@ -10,8 +10,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow settings.tcl]
 
 # Targets
-set target_utilization 0.52
-set utilization_tolerance 0.04
+set most_utilization 0.56
 set target_aspect 1.4
 set aspect_tolerance 0.05
 set least_macro_channel 12.0
@@ -86,12 +85,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances without a place"
-verdict utilization_set [expr {abs($core_utilization - $target_utilization) < 1e-6}] \
-    [format "the floorplan sizes the core for %.1f%% (target %.1f%%)" [expr {100 * $core_utilization}] [expr {100 * $target_utilization}]]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "cells %.0f um2 and macros %.0f um2 fill %.1f%% of a %.0f um2 core (target %.0f%% +- %.0f)" \
+verdict outline_set [expr {abs($core_width - $fixed_core_width) < 1e-6 && abs($core_height - $fixed_core_height) < 1e-6}] \
+    [format "core %.2f x %.2f um (the floorplan's fixed core %.2f x %.2f um)" $core_width $core_height \
+        $fixed_core_width $fixed_core_height]
+verdict utilization [expr {$utilization <= $most_utilization}] \
+    [format "cells %.0f um2 and macros %.0f um2 fill %.1f%% of a %.0f um2 core (at most %.0f%%)" \
         $cell_area $macro_area [expr {100 * $utilization}] [expr {$core_width * $core_height}] \
-        [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+        [expr {100 * $most_utilization}]]
 set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "core %.2f x %.2f um, %.3f:1 (target %.1f:1 +- %.2f)" $core_width $core_height $aspect $target_aspect $aspect_tolerance]
