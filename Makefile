@@ -44,7 +44,7 @@ CLOCKS = core_clk phy_clk $(foreach side,host dram,$(foreach lane,0 1 2 3 4 5 6 
 include tools/tools.mk
 
 FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl
-FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/phy_region.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/clock_gates.tcl flow/phy_region.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
     flow/scan_swap.tcl flow/phy_placement.tcl
 PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_procs.tcl flow/scan_stitch.tcl
 REPORT_SCRIPTS = $(FLOW_SCRIPTS) flow/report.tcl
@@ -81,7 +81,7 @@ $(SYNTH)/$(DESIGN).v: $(SYNTH)/inputs.sha256
 	@mkdir -p $(SYNTH)
 	@echo "synthesis of $(DESIGN), LANES=$(LANES), $(VT)"
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.txt
-	@rm -rf $(SYNTH)/stages
+	@rm -rf $(SYNTH)/stages $(SYNTH)/hints
 	@$(SYNTHESIZE) $(SYNTH) $(THREADS) $(SYNTH)/files.txt $(SDC_func) $(LIB_FILES) > $(SYNTH)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH)/synth.log; exit 1; }
 	@cat $(SYNTH)/cells.txt
@@ -141,7 +141,7 @@ $(CTS)/cts.odb: $(CTS)/inputs.sha256
 
 # Global and detailed routing, fillers, extraction and routed timing
 ROUTE = $(BUILD)/route
-ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/route.tcl flow/timing.tcl $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/route.tcl flow/timing.tcl flow/signoff_parasitics.tcl flow/extraction.tcl $(LAYOUT_HOOKS) tools/timing_hooks.tcl
 route: $(ROUTE)/final.def
 
 $(ROUTE)/inputs.sha256: $(CTS)/cts.odb FORCE
@@ -156,7 +156,7 @@ $(ROUTE)/routed.odb: $(ROUTE)/inputs.sha256
 # ECO on the routed database: hold repair on extracted parasitics, new cells
 # placed, their nets routed again; writes the final database, DEF, netlist and
 # SPEF, with its timing report in route/eco.
-ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/eco.tcl flow/timing.tcl $(LAYOUT_HOOKS)
+ECO_SCRIPTS = $(FLOW_SCRIPTS) flow/scenes.tcl flow/eco.tcl flow/timing.tcl flow/signoff_parasitics.tcl flow/extraction.tcl $(LAYOUT_HOOKS) tools/timing_hooks.tcl
 
 $(ROUTE)/eco_inputs.sha256: $(ROUTE)/routed.odb FORCE
 	$(call stamp,$(ROUTE)/routed.odb $(ROUTE)/routed.spef $(ECO_SCRIPTS) $(CONSTRAINTS),$(LAYOUT_VERSION))
@@ -255,7 +255,7 @@ equivalence: $(EQ)/passed
 $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 	@echo "equivalence of the placed netlist with the RTL"
 	@DESIGN=$(DESIGN) LANES=$(LANES) THREADS=$(THREADS) BUDGET_S=$(BUDGET_S) CLOCKS="$(CLOCKS)" \
-	    RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/stages
+	    RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/hints
 	@touch $@
 
 # Landing check: the flow through placement with its checks, then equivalence
@@ -296,8 +296,8 @@ CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUT
 show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
 
 .PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_faults \
-    hold_buffers
-checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold
+    hold_buffers check_hold_cells
+checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_hold_cells
 
 check_gray_buses: $(ROUTE)/final.def
 	@mkdir -p $(CHECKS)
@@ -321,6 +321,20 @@ check_lane_hold: $(ROUTE)/final.def
 	@LANE_HOLD_DEF=$(ROUTE)/final.def LANE_HOLD_SPEF_SS=$(ROUTE)/final.spef LANE_HOLD_SPEF_FF=$(ROUTE)/final.spef \
 	    $(LAYOUT) scripts/check_lane_hold.tcl > $(CHECKS)/lane_hold.log 2>&1; status=$$?; \
 	    grep -E '^(SS|FF) |^wires|^LANE HOLD' $(CHECKS)/lane_hold.log || tail -20 $(CHECKS)/lane_hold.log; exit $$status
+
+# Hold cells of the routed design against their goal
+check_hold_cells: $(ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $(CHECKS)/hold_cells.log 2>&1; status=$$?; \
+	    $(call show_check,$(CHECKS)/hold_cells.log,^Hold buffers); exit $$status
+
+# Clock arrival at each macro against the registers that feed it, and the
+# setup slack at the clock gate enables (a report, not a check)
+.PHONY: macro_clocks
+macro_clocks: $(ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@$(CHECK_DESIGN) $(LAYOUT) scripts/macro_clocks.tcl > $(CHECKS)/macro_clocks.log 2>&1; status=$$?; \
+	    $(call show_check,$(CHECKS)/macro_clocks.log,^Macro clock); exit $$status
 
 # Hold buffers by what they feed, after the tree stage and after routing
 hold_buffers: $(ROUTE)/final.def
@@ -349,6 +363,8 @@ check_faults: $(ROUTE)/final.def
 	    python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(FAULTS)/outline.def --lef $(LEF_FILES)
 	scripts/expect_failure.sh $(FAULTS)/hold_buffer_open.log '^HOLD BUFFERS FAIL: 1 hold buffers' \
 	    env CHECK_CASE=tests/cases/hold_buffer_open.tcl INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl
+	scripts/expect_failure.sh $(FAULTS)/hold_cells_over_goal.log '^HOLD BUFFERS FAIL: .* more than the goal of 5500' \
+	    env CHECK_CASE=tests/cases/hold_cells_over_goal.tcl INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl
 	python3 tests/cases/scan_chain_cut.py $(ROUTE)/final.v $(CTS)/scan_chains.csv $(FAULTS)/scan_cut.v
 	SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/scan_shift.log 'SCAN SHIFT FAIL: 1 of 16 chains' \
 	    scripts/check_scan_shift.sh $(FAULTS)/scan_cut.v $(CTS)/scan_chains.csv $(FAULTS)/scan_shift

@@ -5,6 +5,12 @@
 # of tests/cases use it). Exits 1 when the database holds no hold buffer or
 # when a buffer cannot be classified.
 
+# Goal of the routed design, derived in the baseline record of release 1.1
+set hold_cell_goal 5500
+if {[info exists ::env(HOLD_CELL_GOAL)]} {
+    set hold_cell_goal $::env(HOLD_CELL_GOAL)
+}
+
 proc give_up {text} {
     puts "HOLD BUFFERS FAIL: $text"
     exit 1
@@ -165,5 +171,8 @@ if {$total == 0} {
 if {[llength $unclassified]} {
     give_up "[llength $unclassified] hold buffers could not be classified"
 }
-puts "HOLD BUFFERS PASS: $total counted"
+if {$total > $hold_cell_goal} {
+    give_up "$total hold cells, more than the goal of $hold_cell_goal"
+}
+puts "HOLD BUFFERS PASS: $total counted, goal at most $hold_cell_goal"
 exit 0

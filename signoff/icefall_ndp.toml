@@ -70,7 +70,7 @@ reason = "request and acknowledge toggles of the configuration and status mirror
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_lane_buffer.entry*", "*u_descriptor_fifo.entry*", "*u_result_read_fifo.entry*", "*return_entry*"]
+from = ["*u_lane_buffer.entry*", "*u_descriptor_fifo.entry*", "*u_result_read_fifo.entry*", "*return_entry_tag*", "*g_return_entry*entry_data*"]
 reason = "FIFO entries, read only behind the synchronized write pointer"
 
 [[crossing]]
@@ -101,3 +101,16 @@ reason = "scan lockup latches where a chain passes from one lane clock to the ne
 [[goal]]
 figure = "core_area_um2"
 max = 64319.5
+
+# Power and area recovery of release 1.2, derived in the baseline record of
+# release 1.1: the macro clock gates take about 39 mW of macro clock energy
+# off the workload's 141.3 mW on the typical-only view, the core bank gates
+# more, and delay cells in place of hold buffer chains with one multiplexer
+# fewer for each gated register bring the 85,988 placed cells under 80,000.
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
+[[goal]]
+figure = "placed_cells"
+max = 80000
