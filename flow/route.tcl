@@ -26,14 +26,32 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 set route_setup_margin 10
 set route_hold_margin 10
 estimate_parasitics -global_routing
-# Slews keep 15% in hand, since sign-off's extraction read one INVx1 net of
-# nine loads at 354 ps against the 320 ps limit where the global routes met
-# it (run record of the first routed run of release 1.2). The second pass
-# takes the nets that setup repair builds.
+# Slew repair of the scan_en tree
+# scan_en is held constant in every mode, so the timer gives the nets of its
+# buffer tree no slew and repair passes them over, while sign-off's slew check
+# still reads them: one INVx1 of the tree read 378 ps against the 320 ps
+# limit (run record of the first runs of release 1.2). The case analysis is
+# lifted for the slew repair and put back after it. Slews keep 15% in hand
+# for the difference between global routes and extraction.
+set scan_enable_levels {func 0 shift 1 lane_hold 0}
+proc repair_slews {} {
+    foreach mode $::modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    repair_design -slew_margin 15
+    foreach mode $::modes {
+        set_mode $mode
+        set_case_analysis [dict get $::scan_enable_levels $mode] [get_ports scan_en]
+    }
+    set_mode func
+}
+
 global_route -start_incremental
-repair_design -slew_margin 15
+repair_slews
 repair_timing -setup -setup_margin $route_setup_margin
-repair_design -slew_margin 15
+repair_slews
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_delay_cells
