@@ -15,7 +15,7 @@ export LAYOUT_HOOKS
 # Equivalence of the placed database with the RTL: reference, netlist without
 # scan outputs and taps, job file and check, all in tools/eqcheck/.
 EQUIVALENCE = tools/eqcheck/run.sh
-EQUIVALENCE_FILES = tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/strip_scan.tcl
+EQUIVALENCE_FILES = tools/eqcheck/run.sh tools/eqcheck/rtl.yaml tools/eqcheck/layout.yaml tools/eqcheck/strip_scan.tcl
 
 # Simulator, for the testbench targets
 SIMULATE = poppy sim
