@@ -255,7 +255,7 @@ equivalence: $(EQ)/passed
 $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 	@echo "equivalence of the placed netlist with the RTL"
 	@DESIGN=$(DESIGN) LANES=$(LANES) THREADS=$(THREADS) BUDGET_S=$(BUDGET_S) CLOCKS="$(CLOCKS)" \
-	    RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/hints
+	    RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/$(DESIGN).v $(SYNTH)/hints
 	@touch $@
 
 # Landing check: the flow through placement with its checks, then equivalence
