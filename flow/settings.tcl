@@ -3,7 +3,7 @@
 # Floorplan
 # The core is the one sized at RTL freeze from 52% utilization at an aspect
 # ratio of 1.4, and it stays for the pins and pin order of release 1.0.
-set fixed_core_width 300.02
+set fixed_core_width 300.024
 set fixed_core_height 214.38
 set core_margin 2.16
 set site_name asap7sc7p5t

@@ -85,9 +85,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances without a place"
-verdict outline_set [expr {abs($core_width - $fixed_core_width) < 1e-6 && abs($core_height - $fixed_core_height) < 1e-6}] \
-    [format "core %.2f x %.2f um (the floorplan's fixed core %.2f x %.2f um)" $core_width $core_height \
-        $fixed_core_width $fixed_core_height]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set fixed_die_width [expr {$fixed_core_width + 2 * $core_margin}]
+set fixed_die_height [expr {$fixed_core_height + 2 * $core_margin}]
+verdict outline_set [expr {abs($die_width - $fixed_die_width) < 0.001 && abs($die_height - $fixed_die_height) < 0.001}] \
+    [format "die %.3f x %.3f um (the floorplan's fixed die %.3f x %.3f um)" $die_width $die_height \
+        $fixed_die_width $fixed_die_height]
 verdict utilization [expr {$utilization <= $most_utilization}] \
     [format "cells %.0f um2 and macros %.0f um2 fill %.1f%% of a %.0f um2 core (at most %.0f%%)" \
         $cell_area $macro_area [expr {100 * $utilization}] [expr {$core_width * $core_height}] \
