@@ -116,3 +116,29 @@ coverage reached 99.45% of lines (911 of 916) and 99.00% of branches (398 of
 more was set aside by rule (it changes only a RAM's idle pins). Survivors 13
 and 105 keep their reasons above. No test within the interface was found for
 them.
+
+Release 1.2
+-----------
+
+On the RTL of release 1.2 the analysis catches 28 of 30 and 19 of 20
+(CI's sign-off steps on commit 5a2c8d5). Survivors 13 and 105 are those of
+release 1.0 above. The new survivor is a clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - 17 (all)
+     - the clock into one aligner queue entry gate inverted
+       (``u_dram_front.u_lane_aligner.g_lane[4].g_entry[1]``,
+       ``rtl/clock_gate.sv`` line 9)
+     - survives. The gate's latch then samples the write enable while the
+       clock is high, and the entry loads at the falling edge in the middle
+       of the write cycle, with the same enable and the same word as at the
+       rising edge that ends it. The aligner reads the entry only after the
+       next rising edge, so the testbench, which runs without cell delays,
+       sees no difference. Static timing would see the half-cycle path. The
+       testbench is locked from release 1.2 on, so the miss stands in
+       ``tb/pending``.

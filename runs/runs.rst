@@ -41,6 +41,15 @@ signoff-eco1-stale     sign-off     +69.2       0         +4.6 (s)  0          n
 signoff-seventh        sign-off     +69.1       0         +2.3 (s)  0          0      1.0, SIGNOFF PASS, fb6d05a  `eco1_first`_
 signoff-eco1-first     sign-off     +69.2       0         +4.6 (s)  0          0      1.1, SIGNOFF PASS, fb6d05a  `eco1_first`_
 signoff-eco1-release   release      +69.2       0         +4.6 (s)  0          0      SIGNOFF PASS, 30 passed     `eco1_first`_
+baseline-1.1           measurement  +69.2       0         +4.6 (s)  0          0      141.3 mW, 9,218 hold cells  `power_baseline`_
+gates-tree-first       tree         +15.3 est.  0         +15 est.  n/a        n/a    core_clk 376/119, FAIL      `gating_first`_
+gates-tree-second      tree         +14.3 est.  0         +5 est.   n/a        n/a    core_clk 345/171, FAIL      `gating_first`_
+gates-tree-third       tree         +15.0 est.  0         +5 est.   n/a        n/a    2,674 hold, 68,359 cells    `gating_first`_
+gates-route-first      routed ECO   +43.4 (f)   0         +5.2 (s)  0          0      4,708 hold, 71,337 cells    `gating_first`_
+signoff-gates-trial    sign-off     +43.3       0         +4.8 (s)  0          n/a    92.07 mW; slew FAIL         `gating_first`_
+gates-route-second     routed ECO   +59.5 (f)   0         +5.5 (s)  0          0      4,713 hold, 71,353 cells    `gating_first`_
+signoff-gates-second   sign-off     +59.4       0         +5.0 (s)  0          0      FAIL: scan_en slew, record  `gating_first`_
+gates-route-third      routed ECO   +57.3 (f)   0         +5.9 (s)  0          0      4,714 hold, 71,354 cells    `gating_first`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 Rows marked (f) give the ECO stage's own timing, which uses sign-off's
@@ -64,3 +73,5 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _route_fifth: route_fifth.rst
 .. _release_timing: release_timing.rst
 .. _eco1_first: eco1_first.rst
+.. _power_baseline: power_baseline.rst
+.. _gating_first: gating_first.rst
