@@ -26,11 +26,11 @@ if {[info exists ::env(CHECK_CASE)]} {
     source $::env(CHECK_CASE)
 }
 
-# Hold repair names its buffers hold<number>, and the routed ECO stage
-# eco_hold<number>. Other repairs use other prefixes (rebuffer, fanout,
+# Hold repair names its buffers hold<number>, the routed ECO stage
+# eco_hold<number> and a functional ECO eco<N>_hold<number>. Other repairs use other prefixes (rebuffer, fanout,
 # input, output), so the name tells them apart.
 proc hold_buffer {inst} {
-    regexp {^(eco_)?hold[0-9]+$} [$inst getName]
+    regexp {^(eco[0-9]*_)?hold[0-9]+$} [$inst getName]
 }
 
 proc output_net {inst} {

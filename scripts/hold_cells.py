@@ -136,8 +136,8 @@ def worst_of(table, corner, endpoint, modes=("func", "shift")):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path, help="released netlist")
-    parser.add_argument("work_dir", type=Path, help="folder with <stage>/endpoints.tsv")
-    parser.add_argument("signoff_timing", type=Path, help="sign-off run's timing folder")
+    parser.add_argument("work_dir", type=Path, nargs="?", help="folder with <stage>/endpoints.tsv")
+    parser.add_argument("signoff_timing", type=Path, nargs="?", help="sign-off run's timing folder")
     args = parser.parse_args()
 
     netlist = nl.Netlist(args.netlist)
@@ -162,6 +162,9 @@ def main():
     total = [sum(row[column] for row in rows) for column in range(1, len(rows[0]))]
     rows.append(["total", *total])
     out.append(rst_table(["class", "cells", "segments", "1", "2", "3", "4", "5+", *all_masters], rows))
+    if args.work_dir is None or args.signoff_timing is None:
+        print("\n".join(out))
+        return
 
     # Endpoint classes behind hold cells of the released design
     stages = {stage: read_flow(args.work_dir / stage / "endpoints.tsv") for stage in ("cts", "routed", "eco", "release")}
