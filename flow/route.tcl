@@ -26,24 +26,27 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 set route_setup_margin 10
 set route_hold_margin 10
 estimate_parasitics -global_routing
-# Slew repair of the scan_en tree
-# scan_en is held constant in every mode, so the timer gives the nets of its
-# buffer tree no slew and repair passes them over, while sign-off's slew check
-# still reads them: one INVx1 of the tree read 378 ps against the 320 ps
-# limit (run record of the first runs of release 1.2). The case analysis is
+# Slew repair of the test pin trees
+# scan_en and test_mode are held constant in every mode, so the timer gives
+# the nets of their buffer trees no slew and repair passes them over, while
+# sign-off's slew check still reads them: one INVx1 of the scan_en tree read
+# 378 ps and one of the test_mode tree 377 ps against the 320 ps limit (run
+# record of the first runs of release 1.2). The case analysis on both pins is
 # lifted for the slew repair and put back after it. Slews keep 15% in hand
 # for the difference between global routes and extraction.
-set scan_enable_levels {func 0 shift 1 lane_hold 0}
+set test_pin_levels {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1} lane_hold {scan_en 0 test_mode 0}}
 proc repair_slews {} {
     foreach mode $::modes {
         set_mode $mode
-        unset_case_analysis [get_ports scan_en]
+        unset_case_analysis [get_ports {scan_en test_mode}]
     }
     set_mode func
     repair_design -slew_margin 15
     foreach mode $::modes {
         set_mode $mode
-        set_case_analysis [dict get $::scan_enable_levels $mode] [get_ports scan_en]
+        dict for {pin level} [dict get $::test_pin_levels $mode] {
+            set_case_analysis $level [get_ports $pin]
+        }
     }
     set_mode func
 }
