@@ -249,12 +249,16 @@ doc/layout_placed.png: $(PLACE)/placed.odb flow/picture.tcl
 	convert $(PLACE)/placed_full.png -resize 900x -colors 64 $@
 
 # Equivalence of the placed netlist with the RTL
+# The proof's search depends on its thread count: at 3 threads one run found
+# no relation in 15 minutes where 4 and 8 threads proved the same netlists in
+# under four. The count is pinned at 8.
 EQ = $(BUILD)/equivalence
+EQ_THREADS = 8
 equivalence: $(EQ)/passed
 
 $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 	@echo "equivalence of the placed netlist with the RTL"
-	@DESIGN=$(DESIGN) LANES=$(LANES) THREADS=$(THREADS) BUDGET_S=$(BUDGET_S) CLOCKS="$(CLOCKS)" \
+	@DESIGN=$(DESIGN) LANES=$(LANES) THREADS=$(EQ_THREADS) BUDGET_S=$(BUDGET_S) CLOCKS="$(CLOCKS)" \
 	    RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/$(DESIGN).v $(SYNTH)/hints
 	@touch $@
 
