@@ -1,6 +1,108 @@
 Icefall-NDP releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function in a new layout, built by ``make
+signoff RUN=gates-final SIGNOFF_RUN=signoff-gates-final RECORD=--record`` on
+commit 158b315 from a clean checkout with an empty build folder. It keeps
+release 1.0's outline, die, pins, pin order, constraints, locked limits and
+macro places, and takes back the power and area that the first layout spent
+without need.
+
+What changed
+~~~~~~~~~~~~
+
+* ECO 1's patch is folded into ``rtl/``, ``model/`` and ``tb/``, and the
+  testbench is locked from this release on. Releases 1.0 and 1.1 are rebuilt
+  by ``make signoff`` at commit 1250857.
+* Each SRAM macro is clocked through a clock gate on ``ce``, sized in the
+  layout to ICGx8DC, and hung by the tree builder level with the registers
+  that feed the macro.
+* The return FIFO entries and the aligner queue entries load through RTL
+  clock gates opened by their write conditions, and synthesis infers gates
+  for the ``core_clk`` banks of 16 to 64 bits. The test enables are on
+  ``scan_en``. The ``phy_clk``, lane and mirror banks stay ungated
+  (specification, section "Clock gating").
+* Hold repair uses the kit's delay cells, to margins of 5, 10 and 5 ps at
+  the tree, global route and routed ECO stages, and the route and ECO stages
+  time with sign-off's extraction (section "Hold repair").
+* The route stage repairs the slews of the ``scan_en`` tree, which the
+  constant ``scan_en`` had hidden from the flow's timer.
+* The equivalence check is two proofs, the RTL against the synthesized
+  netlist and that against the placed one.
+
+The plan was reviewed before the layout, and rows G1 to G10 of the review
+table give each finding with its fix and the run that answers it. The
+baseline record (``runs/power_baseline.rst``) measured release 1.1 and
+derives the margins and goals, and ``runs/gating_first.rst`` and
+``runs/gates_final.rst`` record the trials and the signed-off run.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run ``signoff-gates-final`` gave SIGNOFF PASS (28 passed),
+with the goals of the sign-off configuration: power at most 110 mW (91.7 mW),
+placed cells at most 80,000 (71,913), and the outline. The release run on the
+same build (``--release``, own ``--out``), ``signoff-gates-release``, gave
+SIGNOFF PASS with the release bars: 29 passed, its record check 16 of 16
+against ``runs/signoff.csv``. Every project check passed on ``gates-final``,
+the hold cell count among them (5,472 against the goal of 5,500).
+``tb/pending`` holds one row, mutant 17, which the locked testbench cannot
+show.
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+=======================================  ====================  ====================  ====================
+figure                                   limit or goal         release 1.1           release 1.2
+=======================================  ====================  ====================  ====================
+func setup, worst of SS, TT and FF       0 ps                  +69.2 ps at SS        +42.9 ps at SS
+func hold                                0 ps                  +9.3 ps at FF         +6.5 ps at FF
+shift hold at FF                         0 ps, 5 ps margin     +4.6 ps               +4.9 ps (+5.3 in the ECO stage)
+``core_clk`` insertion and skew, SS      350 ps, 80 ps         272.4 ps, 58.7 ps     313.2 ps, 67.7 ps
+``phy_clk`` insertion and skew, SS       150 ps, 80 ps         142.5 ps, 36.7 ps     141.3 ps, 34.2 ps
+lane clocks insertion and skew, SS       350 ps, 80 ps         95.6 ps, 17.1 ps      94.9 ps, 16.8 ps
+lane input hold from the pin             0 ps                  +24.5 ps at FF        +11.5 ps at FF
+Gray pointer datapath and bit skew       600 ps, 100 ps        294.5 ps, 63.8 ps     311.0 ps, 82.9 ps
+power on the workload, TT                110 mW (goal)         141.3 mW              91.7 mW
+placed cells                             80,000 (goal)         85,988                71,913
+hold cells                               5,500 (goal)          9,243                 5,472
+static IR drop, VDD                      2%                    1.59%                 1.67%
+SLVT share                               25%                   7.1%                  5.4%
+coverage of the RTL                      90%                   99.5%, 99.0%          99.5%, 99.0%
+mutants caught                           85% and 70%           29 of 30, 19 of 20    28 of 30, 19 of 20
+=======================================  ====================  ====================  ====================
+
+The macro power rests on the typical-only SRAM views, whose clock energy does
+not depend on ``ce_in``, so the saving of the macro gates is an estimate on
+those views.
+
+What is open in 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* An asserting core reset reaches the result macros' controls, and the
+  macro gates' enables, without a register (review row G3), as it reached
+  the macro pins in release 1.1.
+* Mutant 17 survives (``tb/pending``); mutants 13 and 105 as before.
+* Behind its gate a macro's read data holds the last word, so the
+  testbench no longer shows a reader that takes it after its valid cycle
+  (review row G7).
+* The other items of release 1.1 below that the layout does not change:
+  the command pair outcome for a running LDW or MACD (P2), the functional ECO
+  stage without new flops, the rtl check's random-cycle compare points, the
+  DRC window sampling, the typical-only SRAM views and the repeated burst
+  collectors. The ``cmd_`` inputs take about six hold cells each in place
+  of nine.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds the views of release 1.2 from ``gates-final``'s routed
+database in ``build/icefall_ndp/views``: GDS, database, LEF abstract, timing
+models at SS and FF, netlist, SPEF, the SDC of both modes and the pin order.
+
 Release 1.1
 -----------
 

@@ -1654,6 +1654,9 @@ on the typical-only SRAM model and is an estimate.
 
 With these the workload drops 1.58% on VDD and 1.44% on VSS (run record of
 the third routed run, trial ``trial-wide-straps``).
+In release 1.2, whose gates take the workload from 141.3 mW to 91.7 mW
+(64 mW of either the fixed charge of the macros), the drop is 1.67% on VDD
+(sign-off run ``signoff-gates-final``).
 
 Status of the figures
 ---------------------

@@ -94,6 +94,16 @@ route stage now lifts the case analysis on ``scan_en`` for its slew repair.
 On ``gates-route-third`` that repair found six slew misses and sign-off's
 electrical check passed 13 of 13.
 
+Two more things surfaced on the way to the signed-off run. CI's floorplan
+check found 30 DRAM lane pins one M5 track (48 nm) off the committed pin
+order: release 1.0's core is 5,556 sites, 300.024 um, which its log printed
+as 300.02, and the fixed core of 300.02 um made the die 4 nm narrower. With
+300.024 um the pins are where the pin order has them. The whole sign-off run
+on that floorplan then failed ten pins of the ``test_mode`` tree at 377 ps,
+for the same reason as the ``scan_en`` tree, and the route stage now lifts
+the case analysis on both test pins. ``runs/gates_final.rst`` records the
+signed-off run.
+
 Macro clocks
 ------------
 

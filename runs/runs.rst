@@ -50,6 +50,9 @@ signoff-gates-trial    sign-off     +43.3       0         +4.8 (s)  0          n
 gates-route-second     routed ECO   +59.5 (f)   0         +5.5 (s)  0          0      4,713 hold, 71,353 cells    `gating_first`_
 signoff-gates-second   sign-off     +59.4       0         +5.0 (s)  0          0      FAIL: scan_en slew, record  `gating_first`_
 gates-route-third      routed ECO   +57.3 (f)   0         +5.9 (s)  0          0      4,714 hold, 71,354 cells    `gating_first`_
+gates-final            routed ECO   +43.0 (f)   0         +5.3 (s)  0          0      5,472 hold, 71,913 cells    `gates_final`_
+signoff-gates-final    sign-off     +42.9       0         +4.9 (s)  0          0      1.2, SIGNOFF PASS, 158b315  `gates_final`_
+signoff-gates-release  release      +42.9       0         +4.9 (s)  0          0      SIGNOFF PASS, 29 passed     `gates_final`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 Rows marked (f) give the ECO stage's own timing, which uses sign-off's
@@ -75,3 +78,4 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _eco1_first: eco1_first.rst
 .. _power_baseline: power_baseline.rst
 .. _gating_first: gating_first.rst
+.. _gates_final: gates_final.rst
