@@ -115,6 +115,52 @@ No macro comes more than 3.6 ps after its registers, inside the bound of
 gates, 217.6 ps for the inferred ones, 433.0 ps for release 1.0's four and
 491.9 ps for the entry gates.
 
+Sign-off excerpt
+----------------
+
+The check lines of ``signoff-gates-final`` (whole run, ``--record``) and the
+record check and verdict of ``signoff-gates-release`` on the same build:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  bench        35 of 35 items passed, 63 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 68 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    9 of 9 items passed, 246 s
+   PASS  equiv        6 of 6 items passed, 303 s
+   PASS  mutants      2 of 2 items passed, 355 s
+   PASS  gatesim      24 of 24 items passed, 462 s
+   PASS  placement    4 of 4 items passed, 612 s
+   PASS  parasitics   3 of 3 items passed, 668 s
+   PASS  electrical   13 of 13 items passed, 668 s
+   PASS  corners      11 of 11 items passed, 672 s
+   PASS  slack        39 of 39 items passed, 674 s
+   PASS  rtl          7 of 7 items passed, 692 s
+   PASS  lvs          7 of 7 items passed, 696 s
+   PASS  grid         7 of 7 items passed, 746 s
+   PASS  power        23 of 23 items passed, 836 s
+   PASS  macros       15 of 15 items passed, 978 s
+   PASS  drc          3 of 3 items passed, 1178 s
+   PASS  ir           2 of 2 items passed, 1347 s
+   PASS  routing      5 of 5 items passed, 1738 s
+   PASS  exceptions   3 of 3 items passed, 2370 s
+   PASS  clocks       64 of 64 items passed, 2371 s
+   PASS  constrained  19 of 19 items passed, 2371 s
+   PASS  sdc          40 of 40 items passed, 2372 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS icefall_ndp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS icefall_ndp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not checked
 --------------------
 
