@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "phy_clk",

@@ -44,17 +44,18 @@ set_false_path -hold -from [get_cells *_mirror.hold_data*] -to $mirror_destinati
 # FIFO entries into the core
 # Lane buffer, descriptor and result-read entries are read without a register,
 # the result-read entry straight onto the result macro address pins. The
-# earliest read is two core cycles after the pointer edge, and 1000 ps keeps
-# the words settled well before it.
+# earliest core edge that captures a word read from an entry comes two core
+# cycles after the write edge (1666 ps at the speed grade's 833 ps), and the
+# 1000 ps bound keeps the words settled 666 ps before it.
 set core_entries [get_cells {*u_lane_buffer.entry* *u_descriptor_fifo.entry* *u_result_read_fifo.entry*}]
 set_max_delay 1000 -ignore_clock_latency -from $core_entries -to [get_clocks core_clk]
 set_false_path -hold -from $core_entries -to [get_clocks core_clk]
 
 # Return FIFO entries into phy_clk
-# The encoded data is written one core cycle after the return pointer moves,
-# and phy_clk reads it no earlier than two of its cycles after the pointer
-# reaches the first stage. The 1000 ps bound keeps the data in place 500 ps
-# before that.
+# The encoded data is written one core cycle (833 ps) after the return pointer
+# moves, and phy_clk reads it no earlier than two of its cycles (2500 ps)
+# after the pointer reaches the first stage. The 1000 ps bound keeps the data
+# in place 667 ps before that.
 set return_entries [get_cells {*return_entry_tag* *g_return_entry*entry_data*}]
 set_max_delay 1000 -ignore_clock_latency -from $return_entries -to [get_clocks phy_clk]
 set_false_path -hold -from $return_entries -to [get_clocks phy_clk]

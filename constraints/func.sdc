@@ -3,7 +3,9 @@
 set constraints [file dirname [info script]]
 
 # Core and PHY clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# core_clk runs at the speed grade of 1.2 GHz (specification, section "Speed
+# grade"); phy_clk and the lane strobes are the DDR4 interface's 800 MHz.
+create_clock -name core_clk -period 833 [get_ports core_clk]
 create_clock -name phy_clk -period 1250 [get_ports phy_clk]
 
 # Lane strobes

@@ -102,11 +102,19 @@ reason = "scan lockup latches where a chain passes from one lane clock to the ne
 figure = "core_area_um2"
 max = 64319.5
 
+# Speed grade of release 1.3: core_clk at 1.2 GHz. The figure is the signed
+# constraint's period, so this holds the constraint to the grade, and the
+# slack checks at that period close it.
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.833
+
 # Power and area recovery of release 1.2, derived in the baseline record of
 # release 1.1: the macro clock gates take about 39 mW of macro clock energy
 # off the workload's 141.3 mW on the typical-only view, the core bank gates
 # more, and delay cells in place of hold buffer chains with one multiplexer
 # fewer for each gated register bring the 85,988 placed cells under 80,000.
+# Both goals hold at the speed grade's period.
 [[goal]]
 figure = "power_mw"
 max = 110.0
