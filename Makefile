@@ -300,8 +300,9 @@ CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUT
 show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
 
 .PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_faults \
-    hold_buffers check_hold_cells
-checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_hold_cells
+    hold_buffers check_hold_cells check_reset_controls
+checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_hold_cells \
+    check_reset_controls
 
 check_gray_buses: $(ROUTE)/final.def
 	@mkdir -p $(CHECKS)
@@ -347,6 +348,14 @@ hold_buffers: $(ROUTE)/final.def
 	    log=$(CHECKS)/hold_buffers_$${database%/*}.log; \
 	    INPUT_DB=$(BUILD)/$$database.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $$log 2>&1 || status=1; \
 	    $(call show_check,$$log,^Hold buffers); done; exit $$status
+
+# The core reset reaches the result macros' pins and gate enables only
+# through registers, on the synthesized netlist
+check_reset_controls: $(SYNTH)/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	@NETLIST=$(abspath $<) sta -no_splash -exit scripts/check_reset_controls.tcl > $(CHECKS)/reset_controls.log 2>&1; status=$$?; \
+	    grep '^RESET CONTROLS' $(CHECKS)/reset_controls.log | tail -5 || tail -20 $(CHECKS)/reset_controls.log; \
+	    grep -q '^RESET CONTROLS PASS' $(CHECKS)/reset_controls.log && exit $$status || exit 1
 
 check_reset_outputs:
 	@SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/check_reset_outputs.sh $(CHECKS)/reset_outputs

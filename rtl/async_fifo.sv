@@ -6,7 +6,8 @@
 // write side comes back is lost.
 module async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  parameter bit REGISTERED_FLUSH = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -121,7 +122,10 @@ module async_fifo #(
     read_leaving_reset <= !read_rst_n;
   end
 
-  assign read_flush = !read_rst_n || read_leaving_reset || read_partner_in_reset;
+  // With REGISTERED_FLUSH the read side starts its flush at the first edge
+  // in reset, so that read_valid comes from registers only and an asserting
+  // reset never moves it between edges.
+  assign read_flush = !REGISTERED_FLUSH && !read_rst_n || read_leaving_reset || read_partner_in_reset;
   assign read_empty = read_pointer_gray == write_pointer_gray_synced;
   assign read_valid = !read_flush && !read_empty;
   assign read_accept = read_valid && read_ready;

@@ -482,9 +482,12 @@ module icefall_ndp #(
   // The decoder writes a result read when it is due and cannot wait, so the
   // write side's ready is not used. Reads are at least 4 CK apart, well
   // within what the core drains.
+  // Its head drives the result macros' controls, which take the core reset
+  // only through registers.
   async_fifo #(
     .WIDTH(15),
-    .DEPTH_LOG2(2)
+    .DEPTH_LOG2(2),
+    .REGISTERED_FLUSH(1'b1)
   ) u_result_read_fifo (
     .write_clk(phy_clock),
     .write_rst_n(phy_reset_n),
