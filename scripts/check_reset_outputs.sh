@@ -10,18 +10,27 @@ shift
 simulator=${SIMULATOR:?set SIMULATOR to the simulator command}
 mkdir -p "$work"
 
-python3 - "$work/files.f" "${DESIGN_JSON:-design.json}" <<'PYTHON'
+if ! python3 - "$work/files.f" "${DESIGN_JSON:-design.json}" "$work/core_period_ps" <<'PYTHON'
 import json
 import sys
 
 design = json.load(open(sys.argv[2]))
+core = [clock for clock in design.get("clocks", []) if clock.get("port") == "core_clk"]
+if not core or "period_ns" not in core[0]:
+    sys.exit(sys.argv[2] + " gives no period_ns for core_clk")
+open(sys.argv[3], "w").write(str(round(core[0]["period_ns"] * 1000)) + "\n")
 models = [name for name in design["bench"]["files"] if "tb/models/" in name]
 files = models + design["files"] + ["tests/reset_outputs/reset_outputs_tb.sv"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 PYTHON
+then
+    echo "RESET OUTPUTS FAIL: no core_clk period from the design description"
+    exit 1
+fi
+core_period_ps=$(cat "$work/core_period_ps")
 
 status=0
-$simulator -f "$work/files.f" "$@" > "$work/simulation.log" 2>&1 || status=$?
+$simulator -f "$work/files.f" +core_period_ps=$core_period_ps "$@" > "$work/simulation.log" 2>&1 || status=$?
 sed -n '/^case:/p; /^Control outputs/,/RESET OUTPUTS/p' "$work/simulation.log" | sed 's/^ERROR: [^ ]* //'
 if [[ $status -ne 0 ]] || ! grep -q '^RESET OUTPUTS PASS' "$work/simulation.log"; then
     grep -q 'RESET OUTPUTS' "$work/simulation.log" || tail -20 "$work/simulation.log"

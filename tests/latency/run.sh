@@ -11,29 +11,66 @@ while [ $# -gt 0 ]; do
     *) echo "usage: $0 [--limit NS] [--phases N]"; exit 2 ;;
   esac
 done
+if ! [ "$phases" -ge 1 ] 2>/dev/null; then
+  echo "usage: $0 [--limit NS] [--phases N]"
+  exit 2
+fi
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 obj=build/latency
 mkdir -p $obj
 
-read -r rtl bench < <(python3 -c '
+# Sources and clock periods from the design description
+settings=$(python3 - 2>&1 <<'PYTHON'
 import json
+import sys
+
 design = json.load(open("design.json"))
-print(",".join(design["files"]), ",".join(design["bench"]["files"]))')
+clocks = {clock.get("port"): clock for clock in design.get("clocks", [])}
+
+def period_ps(port):
+    if "period_ns" not in clocks.get(port, {}):
+        sys.exit("design.json gives no period_ns for " + port)
+    return round(clocks[port]["period_ns"] * 1000)
+
+lanes = [f"{side}_lane{lane}_clk" for side in ("host", "dram") for lane in range(9)]
+lane_periods = {period_ps(port) for port in lanes}
+if len(lane_periods) != 1:
+    sys.exit("design.json gives the lane clocks different periods")
+core_ps = period_ps("core_clk")
+print(",".join(design["files"]), ",".join(design["bench"]["files"]),
+      clocks["core_clk"]["period_ns"], core_ps, lane_periods.pop())
+PYTHON
+) || { echo "LATENCY FAIL: ${settings:-no clock periods}"; exit 1; }
+read -r rtl bench core_ns core_ps lane_ps <<< "$settings"
+
+# The testbench lays the lane strobes on a fixed 1250 ps grid and takes only
+# the core period as a plusarg.
+if [ "$lane_ps" -ne 1250 ]; then
+  echo "LATENCY FAIL: design.json gives the lanes $lane_ps ps, the testbench runs them at 1250 ps"
+  exit 1
+fi
 
 verilator --binary --timing -Wno-fatal -j 3 --top-module latency_probe -Mdir $obj/obj -o probe \
   ${rtl//,/ } ${bench//,/ } tests/latency/latency_probe.sv > $obj/build.log 2>&1 \
   || { echo "LATENCY FAIL: build, see $obj/build.log"; exit 1; }
 
-# A lane cycle is 250 ps longer than a core cycle, so the lane-to-core phase
-# steps by 250 ps every lane cycle and start phases from 0 to 250 ps cover all.
+# Every lane cycle moves the lane edge 417 ps around the 833 ps core cycle,
+# and two lane cycles are 1 ps longer than three core cycles. A run from
+# start phase p meets p and p + 417 and drifts from there by 1 ps every two
+# lane cycles, through every phase in 833 lane cycles. The measured bursts end
+# on lane cycles of the bench's choosing, so the start phases are spread over
+# a whole core period to keep them off any one part of it. Note that the
+# testbench starts core_clk at a seed-dependent offset below 1 ns and toggles
+# it on whole picoseconds (834 ps for 833).
+echo "core_clk $core_ps ps, lanes $lane_ps ps, $phases start phases over one core period"
 worst=0
 for ((i = 0; i < phases; i++)); do
-  phase=$((i * 250 / phases))
+  phase=$((i * core_ps / phases))
   log=$obj/phase_$phase.log
   test=traffic_skew$((i % 2))
-  $obj/obj/probe +test=$test +seed=$((i + 1)) +lane_phase_ps=$phase +period_ns=1.0 > $log 2>&1 || true
+  $obj/obj/probe +test=$test +seed=$((i + 1)) +lane_phase_ps=$phase +period_ns=$core_ns > $log 2>&1 || true
   line=$(grep "^LATENCY worst" $log || true)
   if ! grep -q "^BENCH PASS" $log || grep -q "LATENCY MISMATCH" $log || [ -z "$line" ]; then
     echo "LATENCY FAIL: $test at lane phase $phase ps did not complete, see $log"

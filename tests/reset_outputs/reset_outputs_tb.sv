@@ -5,6 +5,7 @@
 // res_valid and scan_out must never be unknown. Two plusargs make faulty
 // runs: +no_reset=PORT keeps one reset input high throughout, and
 // +stop_phy_clk holds phy_clk low, so that its domain is never reset.
+// +core_period_ps=N sets the core_clk period and must be given.
 `timescale 1ps/1ps
 
 module reset_outputs_tb;
@@ -53,11 +54,23 @@ module reset_outputs_tb;
   );
 
   // Clocks
-  // The lane strobes are mesochronous to phy_clk at unknown phases, so each
-  // lane gets its own offset.
-  always #500 core_clk = ~core_clk;
+  // An odd core period cannot be halved on whole picoseconds, so core_clk is
+  // low for the lower half and high for the rest (416 and 417 ps of 833).
+  int core_period_ps = 0;
+  initial begin
+    if (!$value$plusargs("core_period_ps=%d", core_period_ps) || core_period_ps < 2)
+      $fatal(1, "RESET OUTPUTS FAIL: no core_clk period, give +core_period_ps=N");
+    forever begin
+      #(core_period_ps / 2) core_clk = 1'b1;
+      #(core_period_ps - core_period_ps / 2) core_clk = 1'b0;
+    end
+  end
+
   bit phy_clk_stopped = 1'b0;
   always #625 phy_clk = ~phy_clk & ~phy_clk_stopped;
+
+  // The lane strobes are mesochronous to phy_clk at unknown phases, so each
+  // lane gets its own offset.
   for (genvar lane = 0; lane < 9; lane++) begin : g_lane_clocks
     initial begin
       #(37 * lane + 11);
