@@ -779,6 +779,125 @@ takes three on the weak edge. The result macros' write data needs at most
 33 ps. The goal of 5,500 hold cells is derived class by class in the
 baseline record. No hold exception inside one clock is used.
 
+Speed grade
+~~~~~~~~~~~
+
+Release 1.3 is a speed grade of release 1.2's function: ``core_clk`` runs at
+1.2 GHz (833 ps) in place of 1.0 GHz. ``phy_clk`` and the lane clocks keep
+the DDR4 interface's 800 MHz, and shift mode is unchanged. No pipeline stage
+is added, so every count in core cycles stays as it is (2.0 cycles a burst,
+the sequencer's timing, the model) and only its time in ns moves. A lane
+cycle is now 1.5 core cycles.
+
+We timed release 1.2's routed database as sign-off times it (its
+extraction, 5% OCV, 30 ps uncertainty) with ``core_clk`` at 833 ps. At SS
+1,382 endpoints fail, and none at FF. The run record "Speed grade baseline"
+gives every class. The worst of each, and its fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - failing
+     - worst at 833 ps
+     - fix
+   * - accumulate adder (product and accumulator into the accumulators and
+       the store register)
+     - 878
+     - -124.0 ps, 33 cells, 815 ps of data path
+     - synthesis at the grade's period builds the 32-bit sums with a wider
+       carry network in place of the ripple chain of full adders
+   * - weight read to multiply (macro read data into the 8 x 4 partial
+       products)
+     - 351
+     - -117.4 ps, 16 cells after the macro's 218 ps
+     - synthesis at the grade's period, with the bank select of the weight
+       word buffered for its fan-out of 256
+   * - sequencer counters, core reset fan-out, lane pointers into the
+       aligners, ECC flags into the counters, second multiply stage
+     - 141
+     - -84.7 to -32.8 ps, 13 to 25 cells
+     - synthesis and placement repair at the grade's period
+   * - clock gate enables, timed at the gate's clock pin
+     - 12
+     - -49.6 ps (aligner entry gate), -10.5 ps (weight macro gate)
+     - synthesis at the grade's period; the result macros' gates take the
+       registered core reset below
+   * - core reset into the result macros' address and controls
+     - 5
+     - -20.5 ps
+     - a registered copy of the core reset (review row G3)
+
+A synthesis of the unchanged RTL at 833 ps met its own estimate (+2.8 ps, the
+weight read to multiply), with 58,781 cells against 58,404 at 1.0 GHz, and
+its tree stage met +8.8 ps at SS. Release 1.2 gained 28 ps from the tree
+stage to the routed database, so we expect about +30 ps routed at SS. If the
+weight read to multiply class still fails after routing, the fallback is a
+register on the weight word, which adds one core cycle to the MAC pipeline
+(0.83 ns of latency, no change to the burst rate, one more stage in the
+token's busy term and in the model's store timing). It is not needed unless
+a routed run shows it.
+
+Bounds that count core cycles are derived again at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - release 1.2
+     - release 1.3
+     - reason at 833 ps
+   * - reset pins to every ``reset_sync``
+     - 1000 ps
+     - 833 ps
+     - one core cycle, the distribution time that the minimum reset lengths
+       allow for; the worst path takes 415 ps at SS
+   * - lane buffer, descriptor and result-read entries into the core
+     - 1000 ps
+     - 1000 ps
+     - the earliest capture is two core cycles (1,666 ps) after the write
+       edge, so the bound leaves 666 ps; the worst takes 552 ps
+   * - return FIFO entries into ``phy_clk``
+     - 1000 ps
+     - 1000 ps
+     - written one core cycle (833 ps) after the pointer and read two
+       ``phy_clk`` cycles (2,500 ps) after it reaches the first stage, so the
+       data is in place 667 ps early; the worst takes 651 ps
+   * - Gray pointers, in-reset indications, mirror handshakes
+     - 600 ps
+     - 600 ps
+     - unchanged; the elastic buffer's spare grows with the shorter core
+       cycle (derivation (b))
+   * - mirror data into ``phy_clk``
+     - 1000 ps
+     - 1000 ps
+     - counts ``phy_clk`` cycles only
+
+The ``core_clk`` tree keeps its targets, 350 ps of insertion and 80 ps of
+skew. The skew bound now takes 9.6% of the period instead of 8%, and every
+setup path carries it in full, so the tree builder keeps its 35 ps target.
+The hold margins of the section "Hold repair" stay, since hold does not
+depend on the period.
+
+The core's clocked power grows with the frequency. In release 1.2 the
+registers, clock tree and core logic took about 21 mW of the 91.7 mW
+workload figure, most of it on ``core_clk``, and the macros' fixed charge of
+64 mW does not move. At 1.2 GHz we expect about 96 mW, under the goal of
+110 mW. The workload's data arrives at the lane rate, so the core sits idle
+for more cycles, and its clock gates hold most of the registers in them.
+
+Release 1.2 let an asserting core reset reach the result macros' ``ce``,
+``we`` and address pins, and their gates' enables, through the result-read
+FIFO's flush and the return path's ready without a register (review row G3).
+In release 1.3 the result-read FIFO starts its flush from its registered
+copy of the reset, and the return path's ready takes a registered copy of
+the core reset. Both replace the reset term in the same gates, so the enable
+path gets shorter and no level is added. A result read can then complete at
+the first edge in reset, as it would if the reset had come a fraction of a
+cycle later. The project check ``make check_reset_controls`` traces the
+fan-in of the 36 macro and gate pins on the synthesized netlist. It fails on
+release 1.2's netlist and passes on release 1.3's.
+
 Wrappers
 ~~~~~~~~
 
