@@ -21,11 +21,11 @@ Clocks
      - edge
      - notes
    * - ``core_clk``
-     - 1.0 GHz
+     - 1.2 GHz (833 ps)
      - module PLL
      - west
-     - asynchronous to every other clock, 25% above the lane word rate so
-       the elastic buffers drain between bursts
+     - asynchronous to every other clock, 50% above the lane word rate (1.5
+       core cycles a lane cycle) so the elastic buffers drain between bursts
    * - ``phy_clk``
      - 800 MHz
      - host PHY, host CK/2
@@ -305,11 +305,11 @@ edge   pins                                                        count
 =====  ==========================================================  ======
 north  ``host_rst_n`` at about x 5 um, host lanes 0 to 8 from      656
        about x 10 to 180 um, then ``phy_rst_n``, ``cmd_*`` and
-       ``res_*`` with ``phy_clk`` in their middle, from about x 182
-       to 294 um
+       ``res_*`` with ``phy_clk`` in their middle, from about
+       x 182 to 294 um
 south  ``dram_rst_n`` at about x 5 um, DRAM lanes 0 to 8 from      316
        about x 10 to 294 um
-west   ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,      37
+west   ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,     37
        ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, at
        mid height
 =====  ==========================================================  ======
@@ -377,13 +377,18 @@ stage's own clock edge, so that it holds the spread of both clock trees.
 
 The burst-to-result latency runs from the last lane word of a burst at the
 port to the write of its result into the result buffer, and the
-specification limits it to 16 ns without contention. The latency script measures it in simulation of
-the RTL over lane-to-core phases from 0 to 250 ps, which covers every phase
-because a lane cycle is 250 ps longer than a core cycle. For each phase the
-worst store counts, and the table gives the worst of those, the phase that
-gave it and the spread between the phases.
+specification limits it to 16 ns without contention. The latency script
+measures it in simulation of the RTL over lane-to-core phases from 0 to the
+amount by which a lane cycle is longer than a core cycle, because the phase
+moves by that much every lane cycle: 417 ps at 833 ps, 250 ps at 1.0 GHz. For
+each phase the worst store counts, and the table gives the worst of those,
+the phase that gave it and the spread between the phases.
 
 .. include:: tables/latency.rst
+
+The table is the measurement of release 1.2, with ``core_clk`` at 1.0 GHz.
+The figure at 833 ps comes from the latency measurement of release 1.3 and
+is ``LATENCY_833_NS`` (placeholder, not yet measured).
 
 Power
 -----

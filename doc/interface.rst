@@ -140,7 +140,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz (833 ps)
    * - ``core_rst_n``
      - in
      - 1
@@ -204,17 +204,21 @@ beat with a single-bit error is corrected and counted. A beat with a detected
 double error is counted and poisons its burst.
 
 **Overrun.** Each lane buffer holds four words, and the core reads one word
-per ``core_clk`` cycle, so 800 MHz strobes into a 1.0 GHz core never overrun
-it. A lane whose strobe writes faster than ``core_clk`` reads does overrun,
-for example a strobe edge every 700 ps, or ``core_clk`` slower than the
-strobe. The buffer then drops the words it holds, and ``host_overruns`` or
-``dram_overruns`` counts once for every core cycle in which a lane of that
-front overruns. The front discards words until its nine lanes have been idle
-together for 8 core cycles, ``resync`` is set and ``resyncs`` counts, and the
-router drops every burst and descriptor until the next REF with both fronts
-idle, counting them in ``bursts_dropped`` and ``descriptors_dropped``. A burst
-that is on the lanes while they overrun may be lost or may reach its target
-with wrong data, so the host must send it again after the REF.
+per ``core_clk`` cycle. At 833 ps that is 1.5 reads in every 1250 ps lane
+cycle, so the core reads each word in the cycle in which its pointer arrives
+and is done with the entry at least 1.85 ns before the strobe writes it again
+(specification, derivation (b)). 800 MHz strobes into the 1.2 GHz core
+therefore never overrun it. A lane whose strobe writes faster than
+``core_clk`` reads does overrun, for example a strobe edge every 700 ps, or
+``core_clk`` slower than the strobe. The buffer then drops the words it holds,
+and ``host_overruns`` or ``dram_overruns`` counts once for every core cycle in
+which a lane of that front overruns. The front discards words until its nine
+lanes have been idle together for 8 core cycles, ``resync`` is set and
+``resyncs`` counts, and the router drops every burst and descriptor until the
+next REF with both fronts idle, counting them in ``bursts_dropped`` and
+``descriptors_dropped``. A burst that is on the lanes while they overrun may
+be lost or may reach its target with wrong data, so the host must send it
+again after the REF.
 
 Commands
 --------
@@ -254,13 +258,15 @@ command pair:
   ``late_results``;
 * ``descriptors_dropped`` grows by two, ``resync`` is set and ``resyncs``
   counts (unless ``resync`` was already set);
-* every burst whose first lane word is at the port 0.05 ns or more after
-  the pair's capture edge E0 is dropped and counted in ``bursts_dropped``,
+* every burst whose first lane word is at the port 0.384 ns or more after
+  the pair's capture edge E0 (2.05 ns less two core cycles) is dropped and
+  counted in ``bursts_dropped``,
   the pair's own bursts included, until a REF with both fronts idle ends
   ``resync``; a REF that is part of the pair does not count;
-* a burst whose first lane word is at the port before E0 - 4.4 ns is paired
-  as usual, and one in between is paired, dropped and counted, or passed on
-  with a poisoned second word (the order is free);
+* a burst whose first lane word is at the port before E0 - 4.4 ns (0.6 ns
+  less six core cycles) is paired as usual, and one in between is paired,
+  dropped and counted, or passed on with a poisoned second word (the order
+  is free);
 * earlier WR and RD commands whose bursts are dropped are counted in
   ``descriptors_dropped`` as well;
 * overlapping words of a WR and WR or RD and RD pair may also count in
@@ -269,16 +275,17 @@ command pair:
 No burst is paired with a command other than its own, provided that the
 commands around the pair keep DDR4 timing (no REF before the pair's bursts
 have left the fronts). To recover, the host issues a REF, reads ``resync``
-until it is 0 (issuing another REF if the first was captured less than 8.3 ns
-after the last lane word of either front), and sends again every write and
-stream read since the last REF before the pair. When an LDW or MACD was
-running it resets the core, writes the configuration again, reloads any half
-marked bad and starts the program again, because the counters do not tell
-which stream reads were lost. A pair while the core or
-``phy_clk`` side is in reset, or up to 6.15 ns after that reset rises, is lost
-without a count and its bursts are dropped and counted in ``bursts_dropped``.
-The specification (section "Pairing and resynchronization") derives these
-windows.
+until it is 0 (issuing another REF if the first was captured less than 9.7 ns
+after the last lane word of either front, which is 0.5 ns and eleven core
+cycles), and sends again every write and stream read since the last REF before
+the pair. When an LDW or MACD was running it resets the core, writes the
+configuration again, reloads any half marked bad and starts the program again,
+because the counters do not tell which stream reads were lost. A pair while
+the core or ``phy_clk`` side is in reset, or up to 5.83 ns after that reset
+rises, is lost without a count and its bursts are dropped and counted in
+``bursts_dropped``. The specification (section "Pairing and
+resynchronization") derives these windows in core cycles, and the times here
+are at 833 ps.
 
 Windows
 -------

@@ -10,10 +10,11 @@ collects the INT32 results by reading the result window at its normal read
 latency, and reads completion and error counts through an MPR read.
 
 The block is one flat level, ``icefall_ndp``, in ASAP7. Everything behind the
-two receive fronts runs on a 1.0 GHz core clock. Every port, register and
-visible outcome is specified in the interface document, and this document
-describes the structure behind it and derives the sizes and margins. Where
-the two seem to differ, the interface document is the contract.
+two receive fronts runs on a core clock of 1.2 GHz (833 ps, see "Speed
+grade"). Every port, register and visible outcome is
+specified in the interface document, and this document describes the structure
+behind it and derives the sizes and margins. Where the two seem to differ, the
+interface document is the contract.
 
 Data flow
 ---------
@@ -73,7 +74,7 @@ There are 20 functional clocks and one scan clock.
      - what it clocks
      - tree targets
    * - ``core_clk``
-     - 1.000 ns
+     - 0.833 ns
      - module PLL, west
      - everything behind the lane buffers, all 16 SRAMs
      - insertion at most 350 ps, skew 80 ps, whole die
@@ -208,7 +209,7 @@ need strobe edges while they are low (see "Minimum reset lengths").
 
 The two mirror handshakes (configuration copy and status copy) are reset on
 each side by that side's own reset and recover within one round trip after
-the later release, about 8 ns (see "When a configuration change takes
+the later release, about 7.5 ns (see "When a configuration change takes
 effect").
 
 A reset of one domain alone
@@ -280,36 +281,36 @@ derivation (a) and the crossing bounds of section "Crossing constraints".
      - time
    * - ``core_rst_n``
      - every core register is reset at the first core edge after the reset
-       distribution (1.0 ns)
-     - 2.0 ns
+       distribution (one core cycle)
+     - two core cycles, 1.67 ns
    * -
      - the core's in-reset indication is visible in ``phy_clk``
-     - 4.15 ns
+     - one core cycle and 3.15 ns, 3.98 ns
    * -
      - a mirror request already in flight completes its round trip
-     - 8.05 ns
+     - 5.05 ns and three core cycles, 7.55 ns
    * - ``phy_rst_n``
      - every ``phy_clk`` register is reset at the first edge after the reset
        distribution
-     - 2.25 ns
+     - one core cycle and 1.25 ns, 2.08 ns
    * -
      - the decoder's in-reset indication is visible in the core, so the
        router starts dropping
-     - 3.65 ns
+     - 0.65 ns and three core cycles, 3.15 ns
    * -
      - a mirror request already in flight completes its round trip
-     - 8.05 ns
+     - 7.55 ns
    * - ``host_rst_n``, ``dram_rst_n``
      - the lane's in-reset indication is visible in the core, so the core
        holds the read pointer at 0
-     - 3.65 ns
+     - 0.65 ns and three core cycles, 3.15 ns
    * -
      - three strobe edges with the lane's ``reset_sync`` output low. The
        first two still write, and the third clears the write pointer.
      - third edge
    * -
      - that pointer change is visible in the core
-     - 2.65 ns after the edge
+     - 0.65 ns and two core cycles, 2.32 ns after the edge
    * -
      - the 8 strobe edges that the PHY must give
      - 10 ns
@@ -326,7 +327,7 @@ more strobe edges on each lane of that front, with ``valid`` low, before the
 next burst. Two of them release the lane's ``reset_sync`` and two more the
 write side's two-flop stage, so the first word after the reset is written at
 the fifth edge, into entry 0. The in-reset indication falls in the core
-within 2.65 ns of the second edge, before that first write. The remaining
+within 2.32 ns of the second edge, before that first write. The remaining
 edges write words with ``valid`` low, which the core reads and discards as
 idle. Without these edges the first burst after the reset would be spent
 releasing the synchronizers, and its first words would be lost.
@@ -341,8 +342,8 @@ After the resets
 
 After the last reset rises, the host waits at least 100 ns before the REF
 that ends the resynchronization (interface document, section Resets). The
-table lists what must finish first, counted from the reset input with the
-1.0 ns reset distribution.
+table lists what must finish first, counted from the reset input with one
+core cycle (0.833 ns) of reset distribution.
 
 .. list-table::
    :header-rows: 1
@@ -353,27 +354,28 @@ table lists what must finish first, counted from the reset input with the
    * - ``core_rst_n``
      - released after two core edges, and the core's in-reset indication
        gone in ``phy_clk``
-     - 6.15 ns
+     - three core cycles and 3.15 ns, 5.65 ns
    * -
      - the mirror sends a copy of the core's registers, and the decoder
        applies it (derivation (f))
-     - 18.0 ns
+     - six core cycles and 11.95 ns, 16.95 ns
    * - ``phy_rst_n``
      - released after two ``phy_clk`` edges, the descriptor FIFO's write
-       side two edges later, and the decoder's in-reset indication gone in
-       the core
-     - 6.15 ns
+       side two edges later (one core cycle and 5.0 ns, 5.83 ns), and the
+       decoder's in-reset indication gone in the core (three core cycles and
+       3.15 ns, 5.65 ns)
+     - 5.83 ns
    * -
-     - a copy lands within a round trip and delivery (12.45 ns) of the
+     - a copy lands within a round trip and delivery (11.95 ns) of the
        release, and the decoder applies it two edges later
-     - 18.45 ns
+     - four core cycles and 14.45 ns, 17.78 ns
    * - ``host_rst_n``, ``dram_rst_n``
      - the 8 strobe edges, the in-reset indication gone in the core and the
        front out of resynchronization (its lanes were idle throughout)
      - 10 ns
 
-The longest need is about 19 ns, and 100 ns is five times that. As with the
-reset length, one round figure serves every reset.
+The longest need is about 18 ns, and 100 ns is more than five times that. As
+with the reset length, one round figure serves every reset.
 
 Pairing and resynchronization
 -----------------------------
@@ -387,12 +389,12 @@ core cycle into an in-order write queue and an in-order read queue of 16
 entries each, and pairs each burst with the head of its queue.
 
 The descriptor is always in the router before its burst. A descriptor reaches
-the router at most 7.55 ns after its command was at the DDR4 pins (4 CK in the
+the router at most 7.05 ns after its command was at the DDR4 pins (4 CK in the
 PHY, the capture edge, one decode cycle, 0.6 ns to the first synchronizer
-stage, 2.05 ns of synchronization and one core cycle to drain). The first word
-of a write burst is at the port no earlier than CWL (16 CK, 10 ns) after the
-WR, and it needs at least six more core cycles through the front. A read
-burst comes later still.
+stage, 1.72 ns of synchronization and one core cycle to drain, 4.55 ns and
+three core cycles). The first word of a write burst is at the port no earlier
+than CWL (16 CK, 10 ns) after the WR, and it needs at least six more core
+cycles through the front. A read burst comes later still.
 
 Anything that breaks the order would shift every later pairing, so the design
 resynchronizes at the next REF. DDR4 allows a REF only with every bank
@@ -444,22 +446,26 @@ beside another REF), even where one of its bursts could have been paired:
   leaves at a later REF.
 
 No burst is therefore paired with a command other than its own. The pair
-descriptor sets ``resync`` 3.25 to 5.05 ns after the capture edge E0 of the
-pair, and the router decides on a burst 5.0 to 6.65 ns after the lane edge W
-of its first word. A burst with W at E0 + 0.05 ns or later is always dropped,
-the pair's own bursts among them (a write burst comes no earlier than CWL,
-10 ns, after its WR). A burst whose first word is taken in the core cycle in
-which the pair descriptor arrives is closed with a poisoned second word, and
-that cycle can begin one core cycle before ``resync`` is set, so only a
-burst with W before E0 - 4.4 ns (3.25 - 1.0 - 6.65 ns) is always paired as
-usual. In between the order is free: the burst is paired, dropped and
-counted, or closed so. The bench measured cut bursts from E0 - 3.83 to
-E0 - 1.83 ns over 48 seeds. A burst closed so reaches its
-target poisoned (``poison_config``, ``poison_instr`` with its half marked
-bad, ``poison_operands``, or a stream burst that marks its vector bad) and is
-in no counter. The overlapping words of a WR and WR or RD and RD pair may
-also make the front report an unpaired marker, counted in ``host_unpaired``
-or ``dram_unpaired``, and the front then resynchronizes as well.
+descriptor sets ``resync`` from 1.25 ns and two core cycles to 2.05 ns and
+three core cycles after the capture edge E0 of the pair (2.916 to 4.549 ns at
+833 ps). The router decides on a burst from five core cycles to 0.65 ns and
+six core cycles after the lane edge W of its first word (4.165 to 5.648 ns). A
+burst with W at E0 + 0.384 ns or later (2.05 ns less two core cycles) is
+always dropped, the pair's own bursts among them (a write burst comes no
+earlier than CWL, 10 ns, after its WR). A burst whose first word is taken
+before ``resync`` is set and whose second word comes after it is closed with a
+poisoned second word. A lane cycle is 1.5 core cycles, so the second word
+reaches the router one or two core cycles after the first, and only a burst
+with W before E0 - 4.4 ns (2.916 - 1.666 - 5.648 ns, 0.6 ns less six core
+cycles) is always paired as usual. In between the order is free: the burst is
+paired, dropped and counted, or closed so. At 1.0 GHz the testbench, which has
+no cell delays, measured cut bursts from E0 - 3.83 to E0 - 1.83 ns over 48
+seeds. A burst closed so reaches its target poisoned (``poison_config``,
+``poison_instr`` with its half marked bad, ``poison_operands``, or a stream
+burst that marks its vector bad) and is in no counter. The overlapping words
+of a WR and WR or RD and RD pair may also make the front report an unpaired
+marker, counted in ``host_unpaired`` or ``dram_unpaired``, and the front then
+resynchronizes as well.
 
 This outcome assumes that the commands around the pair keep DDR4 timing. A
 REF must not come before the pair's bursts have left the fronts: a REF in
@@ -467,12 +473,12 @@ the cycle after a WR and WR pair would find the fronts idle, end the
 resynchronization, and the pair's burst would take the descriptor of the next
 WR.
 
-A descriptor that finds the descriptor FIFO not ready is lost without a
-count, a pair descriptor too. The FIFO is not ready while the core or the
-decoder is in reset and for up to 6.15 ns after either reset rises. During
-the first two ``phy_clk`` edges after ``phy_rst_n`` falls it may still take
-a descriptor. A pair that is lost so changes no counter. After ``host_rst_n``
-or ``dram_rst_n`` the FIFO is ready, so the pair adds two to
+A descriptor that finds the descriptor FIFO not ready is lost without a count,
+a pair descriptor too. The FIFO is not ready while the core or the decoder is
+in reset and for up to 5.83 ns after either reset rises (section "After the
+resets"). During the first two ``phy_clk`` edges after ``phy_rst_n`` falls it
+may still take a descriptor. A pair that is lost so changes no counter. After
+``host_rst_n`` or ``dram_rst_n`` the FIFO is ready, so the pair adds two to
 ``descriptors_dropped``, while ``resyncs`` does not count because the router
 is resynchronizing already. In every case the pair's bursts are dropped and
 counted in ``bursts_dropped`` when they reach the router, since it stays
@@ -480,22 +486,26 @@ resynchronizing until the REF that follows a reset at least 100 ns later.
 
 **Recovery.** The host can see a pair in ``descriptors_dropped`` and
 ``resyncs`` within 40 ns. It then issues a REF and reads ``resync`` until it
-is 0. A REF captured less than 8.3 ns after the last lane word of either
-front was at the port (at the DDR4 pins, 5.8 ns plus the PHY's data latency)
-may find that front busy and leave ``resync`` set, and the next REF ends it.
-With the shortest legal RD, PRE and REF spacing this is the usual case, so
-the host should expect to need a second REF. The host then sends again every write and
-every stream read that it issued since the last REF before the pair. Nothing
-before that REF can be lost, because DDR4 allows a REF only with every bank
-precharged, and its bursts have left the fronts by the time the REF is
-decoded. A configuration packet is not always safe to send twice (a second
-start is refused and sets ``start_refused``, a second clear clears the
-counters again), so the host checks ``done`` and ``running`` first. A running
-LDW or MACD that lost stream bursts keeps waiting for them, and the counters
-do not tell which stream reads were lost, so the host resets the core,
-writes the configuration again (a core reset returns the registers to their
-reset values), reloads any half that is marked bad, and starts the program
-again.
+is 0. A REF captured less than 9.7 ns after the last lane word of either front
+was at the port (at the DDR4 pins, 7.2 ns plus the PHY's data latency) may
+find that front busy and leave ``resync`` set, and the next REF ends it. The
+front is idle at most 1.75 ns and twelve core cycles after that word was at
+the port (lane capture, pointer path and synchronizer, then the read, eight
+idle cycles and the idle register), and the router can take the REF descriptor
+as early as 1.25 ns and one core cycle after E0. The difference is 0.5 ns and
+eleven core cycles, 9.66 ns at 833 ps. With the shortest legal RD, PRE and REF
+spacing this is the usual case, so the host should expect to need a second
+REF. The host then sends again every write and every stream read that it
+issued since the last REF before the pair. Nothing before that REF can be
+lost, because DDR4 allows a REF only with every bank precharged, and its
+bursts have left the fronts by the time the REF is decoded. A configuration
+packet is not always safe to send twice (a second start is refused and sets
+``start_refused``, a second clear clears the counters again), so the host
+checks ``done`` and ``running`` first. A running LDW or MACD that lost stream
+bursts keeps waiting for them, and the counters do not tell which stream reads
+were lost, so the host resets the core, writes the configuration again (a core
+reset returns the registers to their reset values), reloads any half that is
+marked bad, and starts the program again.
 
 A front resynchronizes when any of its lanes is in reset, after an overrun,
 after an unpaired marker and after a core reset. A lane overruns when its
@@ -510,9 +520,9 @@ and decoders are empty.
 
 The aligner keeps a queue of four valid words a lane. It emits one 288-bit
 word when every lane has a head word and the heads agree on ``first``. The
-port skew of two lane cycles plus the spread of the lane synchronizers needs
-about 2.8 words of deskew, so four words are enough. The aligner reports an
-unpaired marker in three cases:
+port skew of two lane cycles plus the spread of the lane synchronizers (one
+core cycle) needs about 2.7 words of deskew at 833 ps, so four words are
+enough. The aligner reports an unpaired marker in three cases:
 
 * the heads are all present and disagree on ``first``,
 * a lane pushes a word into a full queue, or
@@ -675,9 +685,9 @@ crossing exception, and both do: the return entries are read across the
 valid bit across the ``core_clk`` bound. Each write condition becomes the
 gate's enable, and the register loads on every gated edge. The enable of the
 aligner gates then stands under the same 1,000 ps bound from the lane buffer
-entries as the data, which leaves one core cycle before the entry is read,
-and the entry's valid bit reaches the enable only together with the
-synchronized fill, so it cannot open a gate by itself.
+entries as the data, which leaves 0.67 ns (two core cycles less the bound)
+before the entry is read, and the entry's valid bit reaches the enable only
+together with the synchronized fill, so it cannot open a gate by itself.
 
 Synthesis infers the other gates, for banks of 16 to 64 bits that share a
 timed enable, and ties their test enable low. The floorplan stage joins each
@@ -1004,11 +1014,12 @@ return          ``core_clk`` to    584    4            tag and eight 72-bit code
 ==============  =================  =====  ===========  ===========================================
 
 The router takes a descriptor every core cycle, so the descriptor FIFO only
-has to cover one pointer round trip (about 7 ns, six ``phy_clk`` cycles).
-Eight entries hold a descriptor in every ``phy_clk`` cycle for that long,
-which is more than DDR4 command spacing allows. The decoder cannot stall, so
-it also writes the result-read FIFO whether or not it is ready. A request
-that finds it full or the core in reset is lost, and its read is late.
+has to cover one pointer round trip (3.8 ns and three core cycles, about
+6.3 ns, six ``phy_clk`` cycles). Eight entries hold a descriptor in every
+``phy_clk`` cycle for that long, which is more than DDR4 command spacing
+allows. The decoder cannot stall, so it also writes the result-read FIFO
+whether or not it is ready. A request that finds it full or the core in reset
+is lost, and its read is late.
 
 ================  ========================================================
 descriptor field  values
@@ -1027,7 +1038,7 @@ toggle and toggles an acknowledge back. The ports are ``source_clk``,
 ``source_rst_n``, ``source_data``, ``destination_clk``,
 ``destination_rst_n``, ``destination_data`` and ``destination_update``. A
 change on the source side is in the destination register within about
-12.5 ns (derivation (f)).
+12 ns (derivation (f)).
 
 The decoder applies the copied map and RL only when a fresh copy has landed
 and no RD is being decoded, no result or status read is scheduled and nothing
@@ -1172,16 +1183,17 @@ Bursts can arrive every 2.5 ns and the lane buffers hold only 5 ns, so the
 router cannot wait for a writer. A burst whose first word comes while the
 previous one is still being collected, applied or written is dropped and
 counted. The writer is therefore busy from the first word until eight cycles
-after the second. The path through the front varies by at most 1.65 ns with the
-pointer path and the synchronizer phase, and the router sees words only on
-core edges. For two writes S apart at the port, the first word of the later
-burst therefore reaches the writer at least S - 1.25 - 1.65 ns after the
-second word of the earlier one, and it must be at least nine core cycles
-later. That holds for S of 11.25 ns (nine ``phy_clk`` cycles), which leaves
-8.35 ns. At 10 ns it leaves 7.1 ns, and at some lane-to-core phases the
-later burst lands in the eighth write cycle and is dropped. The rule is
-therefore 11.25 ns for both kinds of write, one ``phy_clk`` cycle more than
-the plan's 10 ns, which counted the eight write cycles alone.
+after the second. The path through the front varies by at most 0.65 ns and one
+core cycle (1.48 ns) with the pointer path and the synchronizer phase, and the
+router sees words only on core edges. For two writes S apart at the port, the
+first word of the later burst therefore reaches the writer at least
+S - 1.25 - 1.48 ns after the second word of the earlier one, and it must be at least nine
+core cycles (7.50 ns) later. That holds for S of 11.25 ns (nine ``phy_clk``
+cycles), which leaves 8.52 ns. At 10 ns it leaves 7.27 ns, and at some
+lane-to-core phases the later burst lands in the eighth write cycle and is
+dropped. The rule is therefore 11.25 ns for both kinds of write, one
+``phy_clk`` cycle more than the plan's 10 ns, which counted the eight write
+cycles alone.
 
 A burst that a resynchronization cuts off after its first word is closed by
 the router with a synthetic second word marked poisoned, so no consumer waits
@@ -1228,7 +1240,7 @@ A status read is an RD with MPR enabled on page 3. The decoder schedules it
 like a result read, and the launch stage encodes the requested status words
 from the ``phy_clk`` copy. The DRAM also answers the MPR read with a burst on
 the DRAM side. That burst has its own read descriptor and the router drops
-it. A core field reaches the status copy within about 12.5 ns, inside the
+it. A core field reaches the status copy within about 12 ns, inside the
 40 ns that the interface document allows (derivation (f)).
 
 Read latency
@@ -1246,8 +1258,9 @@ Budgets
 -------
 
 Each derivation lists its assumptions. Times are at register clock pins
-unless stated. The stage counts are the design's, and the latency script
-and the bench confirm them against the RTL in simulation.
+unless stated, and a core cycle is taken at 833 ps, the period of the speed
+grade. The stage counts are the design's, and the latency script and the
+bench confirm them against the RTL in simulation.
 
 (a) Synchronizer bound
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1273,13 +1286,13 @@ second stage as three full cycles, and the tables show that count beside ours
 ===============================  ======  ================  ===========
 destination                      T (ns)  bound, 2T + 0.05  three-cycle
 ===============================  ======  ================  ===========
-``core_clk`` (from lanes, phy)   1.00    2.05              3.00
+``core_clk`` (from lanes, phy)   0.833   1.72              2.50
 ``phy_clk`` (from core)          1.25    2.55              3.75
 ===============================  ======  ================  ===========
 
 Nothing crosses into a lane clock domain apart from ``host_rst_n`` and
 ``dram_rst_n``. Adding the 0.6 ns pointer path, a pointer launched at a source
-edge is visible 2.65 ns later in the core and 3.15 ns later in ``phy_clk``.
+edge is visible 2.32 ns later in the core and 3.15 ns later in ``phy_clk``.
 
 (b) Elastic buffer margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1293,10 +1306,10 @@ with no register in between.
 step                                         this count  three-cycle
 ===========================================  ==========  ===========
 pointer at the first stage                   W + 0.60    W + 0.60
-pointer visible in the core                  W + 2.65    W + 3.60
-entry read at the next core edge             W + 3.65    W + 4.60
+pointer visible in the core                  W + 2.32    W + 3.10
+entry read at the next core edge             W + 3.15    W + 3.93
 entry written again                          W + 5.00    W + 5.00
-spare                                        1.35        0.40
+spare                                        1.85        1.07
 ===========================================  ==========  ===========
 
 Any added stage costs a full core cycle. A third synchronizer flop or a
@@ -1337,24 +1350,24 @@ core insertion (at most 0.35 ns) only shifts the core edges, whose phase to
      - 2.00
      - 1.40 + 0.60
    * - pointer visible in the core
-     - 6.55
-     - 4.05
-     - + 2 x 1.00 + 0.05
+     - 6.22
+     - 3.72
+     - + 2 x 0.833 + 0.05
    * - macros sample the entry's address, return write pointer advances
-     - 7.55
-     - 5.05
+     - 7.05
+     - 4.55
      - next core edge
    * - return pointer at the phy first stage
-     - 8.15
-     - 5.65
-     - 5.05 + 0.60
+     - 7.65
+     - 5.15
+     - 4.55 + 0.60
    * - encoded data written into the return entry
-     - 8.55
-     - 6.05
+     - 7.88
+     - 5.38
      - one core cycle, macro access and encoders
    * - return pointer visible in ``phy_clk``
-     - 10.70
-     - 8.20
+     - 10.20
+     - 7.70
      - + 2 x 1.25 + 0.05
    * - launch register could load
      - 11.25
@@ -1374,12 +1387,12 @@ cycle before the encoded data is written into its entry. This is safe because
 the ``phy_clk`` side cannot sample the entry earlier than two of its cycles
 (2.5 ns) after the pointer reaches the first stage, while the data is written
 one core cycle after the pointer and its path is bounded at 1.0 ns, so it is
-in place 2.0 ns after the pointer edge. The address path from the result-read
+in place 1.83 ns after the pointer edge. The address path from the result-read
 entry to the macro pins is a FIFO word path with the same 1.0 ns bound.
 
-The macro access (0.22 ns) and the encoders must fit one core cycle, and that
-figure rests on the typical-only SRAM model, so it is an estimate until the
-slow corner closes with it.
+The macro access (0.22 ns) and the encoders must fit one core cycle
+(833 ps), and that figure rests on the typical-only SRAM model, so it is an
+estimate until the slow corner closes with it.
 
 A result read is written into the result-read FIFO eight ``phy_clk`` cycles
 before its launch edge. A read at any RL therefore sees the same core-side
@@ -1397,9 +1410,9 @@ burst's second cycle. Read n + 4 launches at L + 8 and needs read n's entry.
 =====================================================  ===========
 step                                                   after L + 1
 =====================================================  ===========
-freed read pointer visible in the core                 2.80
-macro read of read n + 4, return pointer advances      3.80
-return pointer visible in ``phy_clk``                  6.95
+freed read pointer visible in the core                 2.47
+macro read of read n + 4, return pointer advances      3.30
+return pointer visible in ``phy_clk``                  6.45
 launch register could load, L + 7                      7.50
 launch edge of read n + 4, L + 8                       8.75
 =====================================================  ===========
@@ -1425,15 +1438,15 @@ input delay, plus 0.35 ns of lane tree insertion. The DRAM front, with its
 stage                                        this count  three-cycle
 ===========================================  ==========  ===========
 lane capture                                 1.10        1.10
-pointer synchronization                      2.65        3.60
-buffer read into the aligner                 1.00        1.00
-alignment                                    1.00        1.00
-SEC-DED, two stages                          2.00        2.00
-router and MAC operand register              1.00        1.00
-multiply, two stages                         2.00        2.00
-accumulate and load the store register       1.00        1.00
-macro write                                  1.00        1.00
-total                                        12.75       13.70
+pointer synchronization                      2.32        3.10
+buffer read into the aligner                 0.83        0.83
+alignment                                    0.83        0.83
+SEC-DED, two stages                          1.67        1.67
+router and MAC operand register              0.83        0.83
+multiply, two stages                         1.67        1.67
+accumulate and load the store register       0.83        0.83
+macro write                                  0.83        0.83
+total                                        10.91       11.70
 limit                                        16.00       16.00
 ===========================================  ==========  ===========
 
@@ -1442,12 +1455,14 @@ token travels with the last word, so the store register loads the sums in the
 same cycle in which the accumulators would take them, and it keeps the
 accumulators free while a result read holds the macros.
 
-The latency script measures 10.99 ns, the worst over 25 lane-to-core phases.
-It counts in RTL simulation from the strobe edge that captures the last word
-to the edge that writes the macros, so it has no pin delay, tree insertion or
-pointer path. The same count from the strobe edge gives 2.05 ns of
-synchronization and nine core cycles, 11.05 ns, so the measurement agrees
-with the derivation.
+The latency script counts in RTL simulation from the strobe edge that
+captures the last word to the edge that writes the macros, so it has no pin
+delay, tree insertion or pointer path. At 1.0 GHz it measured 10.99 ns, the
+worst over 25 lane-to-core phases, where the same count from the strobe edge
+gives 2.05 ns of synchronization and nine core cycles, 11.05 ns. At 833 ps
+that count gives 1.72 ns and nine core cycles, 9.21 ns. The figure at 833 ps
+comes from the latency measurement of release 1.3 and is ``LATENCY_833_NS``
+(placeholder, not yet measured).
 
 (e) Throughput
 ~~~~~~~~~~~~~~
@@ -1470,15 +1485,15 @@ F counts the cycles in which no row is read, because a host operand write
 takes the bank or a stream burst is still open. Consecutive weight rows lie in
 consecutive banks, so weight reads never meet. The workload run reports the
 figure as ``FIGURE burst_cycles``. The DRAM stream runs at the full lane rate,
-one burst every 2.5 ns, which a MACD takes in 2.0 ns.
+one burst every 2.5 ns, which a MACD takes in two core cycles (1.67 ns).
 
 The MAC has 32 lanes (``LANES = 32``), the most the requirements allow. Below
 32 lanes a burst no longer splits into two 32-byte words that line up with
 the 32 accumulators, so the MAC needs a word queue and a step register, and
 these cost more than the multipliers saved. A trial synthesis at 24 lanes
 was larger (72,943 cells against 67,156), its latency was about 1 ns longer
-and a burst took three cycles (see the run record "Sizing: the MAC lane
-count"). The RTL keeps the parameter, but only 32 is verified.
+at 1.0 GHz and a burst took three cycles (see the run record "Sizing: the MAC
+lane count"). The RTL keeps the parameter, but only 32 is verified.
 
 (f) When a configuration change takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1490,43 +1505,46 @@ word at the port:
 =============================================  =========  ========
 step                                           duration   at (ns)
 =============================================  =========  ========
-front and router (first six rows of (d))       8.75       8.75
-parser applies eight words, one a cycle        9.00       17.75
-mirror finishes a copy already under way       8.05       25.80
-new request visible in ``phy_clk``             3.15       28.95
-destination copies the hold register           1.25       30.20
-decoder marks the copy fresh                   1.25       31.45
-applied at the next edge                       1.25       32.70
-one more cycle if an RD is being decoded       1.25       33.95
+front and router (first six rows of (d))       7.58       7.58
+parser applies eight words, one a cycle        7.50       15.08
+mirror finishes a copy already under way       7.55       22.63
+new request visible in ``phy_clk``             3.15       25.78
+destination copies the hold register           1.25       27.03
+decoder marks the copy fresh                   1.25       28.28
+applied at the next edge                       1.25       29.53
+one more cycle if an RD is being decoded       1.25       30.78
 =============================================  =========  ========
 
 A command captured at or after the edge that applies the copy is decoded with
-it, so the promise holds with about 6 ns to spare. The mirror round trip of
-8.05 ns is the request into ``phy_clk`` (3.15), the destination's capture
-edge (1.25), the acknowledge into the core (2.65) and the source's next edge
-(1.0). A change on the source side is therefore in the destination register
-within 12.45 ns, and the status copy, which uses the same mirror, is no
-slower.
+it, so the promise holds with about 9 ns to spare. The mirror round trip of
+7.55 ns is the request into ``phy_clk`` (3.15), the destination's capture
+edge (1.25), the acknowledge into the core (2.32) and the source's next edge
+(0.83), that is 5.05 ns and three core cycles. A change on the source side is
+therefore in the destination register within 11.95 ns, and the status copy,
+which uses the same mirror, is no slower.
 
 DDR4 allows an RD at most every other ``phy_clk`` cycle, so an RD in decode
 holds the copy back by one cycle at most. A result or status read issued
 before the configuration WR does not hold it back either. Even at RL 63 its
 last beat is launched no later than 41.25 ns after the WR, while the
 configuration burst's last word reaches the port no sooner than CWL plus four
-CK (12.5 ns) after the WR, so the read is gone 28.75 ns after that word,
-before the copy arrives.
+CK (12.5 ns) after the WR, so the read is gone 28.75 ns after that word. At
+833 ps the copy can land before that (27.03 ns in the table), and the decoder
+then applies it within three ``phy_clk`` edges of the read's last launch, by
+32.5 ns, still inside the 40 ns.
 
 Crossing constraints
 --------------------
 
 Clock groups are not set between functional clocks. A group would remove the
-bounds that every crossing needs, and sign-off requires every crossing to
-keep a bound. Without groups and without bounds, a crossing is timed as if
-the clocks were synchronous, for example a lane entry launched at 3.75 ns and
-captured by the core at 4.0 ns, which leaves about 220 ps for 2,448 entry
-bits. So each crossing class gets a ``set_max_delay -ignore_clock_latency``
-for its datapath and a ``set_false_path -hold``. The bound excludes the clock
-insertion because the derivations count from the register clock pins.
+bounds that every crossing needs, and sign-off requires every crossing to keep
+a bound. Without groups and without bounds, a crossing is timed as if the
+clocks were synchronous. At 833 ps against 1250 ps the edges of the two
+clocks come as close as 1 ps (a lane edge at 1,038.75 ns and the 1,247th core
+edge), which leaves nothing for 2,448 entry bits. So each crossing class gets a
+``set_max_delay -ignore_clock_latency`` for its datapath and a
+``set_false_path -hold``. The bound excludes the clock insertion because the
+derivations count from the register clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -1545,7 +1563,7 @@ insertion because the derivations count from the register clock pins.
      - lane buffer entries (18 x 4 x 34 bits), descriptor, result-read (to
        the macro address pins) and return entries
      - 1.0 ns
-     - the earliest read is two core cycles (2.0 ns) or two ``phy_clk``
+     - the earliest read is two core cycles (1.67 ns) or two ``phy_clk``
        cycles (2.5 ns) after the pointer edge
    * - in-reset indications
      - each side of each FIFO, each lane to the core
@@ -1562,7 +1580,7 @@ insertion because the derivations count from the register clock pins.
        the request toggles
    * - reset inputs
      - the four reset ports to their ``reset_sync`` cells
-     - 1.0 ns
+     - one core cycle, 0.833 ns
      - keeps the reset distribution inside the times of the reset table
 
 The pointer bit-to-bit skew is kept under 0.1 ns by placing each bus's source
