@@ -349,11 +349,11 @@ hold_buffers: $(ROUTE)/final.def
 	    INPUT_DB=$(BUILD)/$$database.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $$log 2>&1 || status=1; \
 	    $(call show_check,$$log,^Hold buffers); done; exit $$status
 
-# The core reset reaches the result macros' pins and gate enables only
-# through registers, on the synthesized netlist
+# The core reset reaches the macros' pins and gate enables only through
+# registers, on the synthesized netlist
 check_reset_controls: $(SYNTH)/$(DESIGN).v
 	@mkdir -p $(CHECKS)
-	@NETLIST=$(abspath $<) sta -no_splash -exit scripts/check_reset_controls.tcl > $(CHECKS)/reset_controls.log 2>&1; status=$$?; \
+	@NETLIST=$(abspath $<) $(LAYOUT) scripts/check_reset_controls.tcl > $(CHECKS)/reset_controls.log 2>&1; status=$$?; \
 	    grep '^RESET CONTROLS' $(CHECKS)/reset_controls.log | tail -5 || tail -20 $(CHECKS)/reset_controls.log; \
 	    grep -q '^RESET CONTROLS PASS' $(CHECKS)/reset_controls.log && exit $$status || exit 1
 

@@ -122,12 +122,16 @@ module async_fifo #(
     read_leaving_reset <= !read_rst_n;
   end
 
-  // With REGISTERED_FLUSH the read side starts its flush at the first edge
-  // in reset, so that read_valid comes from registers only and an asserting
-  // reset never moves it between edges.
-  assign read_flush = !REGISTERED_FLUSH && !read_rst_n || read_leaving_reset || read_partner_in_reset;
+  // With REGISTERED_FLUSH read_valid drops one edge into the read reset, so
+  // that it comes from registers only and an asserting reset never moves it
+  // between edges. The pointer still flushes at the first edge in reset, so
+  // no entry is taken there.
+  logic read_hold;
+
+  assign read_flush = !read_rst_n || read_leaving_reset || read_partner_in_reset;
+  assign read_hold = REGISTERED_FLUSH ? read_leaving_reset || read_partner_in_reset : read_flush;
   assign read_empty = read_pointer_gray == write_pointer_gray_synced;
-  assign read_valid = !read_flush && !read_empty;
+  assign read_valid = !read_hold && !read_empty;
   assign read_accept = read_valid && read_ready;
   assign read_pointer_next = read_pointer + 1'b1;
   assign read_data = entry[read_pointer[DEPTH_LOG2-1:0]];

@@ -94,18 +94,18 @@ module return_path
   assign write_full = write_pointer_gray == {~read_pointer_gray_synced[2:1], read_pointer_gray_synced[0]};
   // The macro read takes a registered copy of the core reset, so that an
   // asserting reset cannot move the result macros' controls or their clock
-  // gates' enables between edges. A read may then complete at the first edge
-  // in reset.
+  // gates' enables between edges. The macros may then read at the first edge
+  // in reset, but the read is taken only outside reset.
   logic core_running;
 
   always_ff @(posedge core_clk)
     core_running <= core_rst_n;
 
   assign result_read_ready = write_active && core_running && phy_rst_n_synced && !write_full;
-  assign write_accept = result_read_valid && result_read_ready;
+  assign write_accept = result_read_valid && result_read_ready && core_rst_n;
   assign write_pointer_next = write_pointer + 3'd1;
 
-  assign buffer_read_valid = write_accept;
+  assign buffer_read_valid = result_read_valid && result_read_ready;
   assign buffer_read_vector = result_read_data[6:1];
   assign buffer_read_half = result_read_data[0];
 

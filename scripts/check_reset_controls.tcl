@@ -1,8 +1,8 @@
-# Result macro controls behind registers only
+# SRAM macro controls behind registers only
 #
-# The core reset asserts asynchronously, so any path from it to a result
-# macro's control or address pins, or to the enable of the macro's clock
-# gate, that passes no register lets the reset move them between edges.
+# The core reset asserts asynchronously, so any path from it to a macro's
+# control or address pins, or to the enable of the macro's clock gate, that
+# passes no register lets the reset move them between edges.
 # Environment: NETLIST (a synthesized or routed netlist), LIB_FILES.
 
 foreach name {NETLIST LIB_FILES} {
@@ -17,14 +17,11 @@ foreach library $::env(LIB_FILES) {
 read_verilog $::env(NETLIST)
 link_design icefall_ndp
 
-# Controls of the four result macros and their gates
-set macros [get_cells u_result_buffer.g_macro*.u_macro.u_macro]
-set gates [get_cells u_result_buffer.g_macro*.u_macro.u_clock_gate.u_gate_cell]
-if {[llength $macros] != 4 || [llength $gates] != 4} {
-    puts "RESET CONTROLS FAIL: found [llength $macros] result macros and [llength $gates] macro gates, expected 4 and 4"
-    exit 1
-}
+# Controls of every SRAM macro and of its clock gate, which sits beside the
+# macro in its wrapper
+set macros [get_cells -filter "ref_name =~ fakeram*" *]
 set targets {}
+set gate_count 0
 foreach macro $macros {
     foreach pin {ce_in we_in addr_in*} {
         set found [get_pins -quiet -of_objects $macro -filter "name =~ $pin"]
@@ -34,14 +31,19 @@ foreach macro $macros {
         }
         lappend targets {*}$found
     }
-}
-foreach gate $gates {
-    set found [get_pins -quiet -of_objects $gate -filter "name == ENA"]
-    if {[llength $found] != 1} {
-        puts "RESET CONTROLS FAIL: [get_full_name $gate] has no ENA pin"
+    set wrapper [string range [get_full_name $macro] 0 end-[string length .u_macro]]
+    set gate [get_cells -quiet "$wrapper.u_clock_gate.u_gate_cell"]
+    set enable [get_pins -quiet -of_objects $gate -filter "name == ENA"]
+    if {[llength $enable] != 1} {
+        puts "RESET CONTROLS FAIL: no clock gate enable beside [get_full_name $macro]"
         exit 1
     }
-    lappend targets {*}$found
+    lappend targets {*}$enable
+    incr gate_count
+}
+if {[llength $macros] != 16 || $gate_count != 16} {
+    puts "RESET CONTROLS FAIL: found [llength $macros] macros and $gate_count macro gates, expected 16 and 16"
+    exit 1
 }
 
 # Start points of each target's fan-in: a path from the reset port or the
@@ -59,7 +61,7 @@ foreach target $targets {
     }
 }
 if {$failures > 0} {
-    puts "RESET CONTROLS FAIL: $failures of [llength $targets] result macro and gate pins are reached from the core reset without a register"
+    puts "RESET CONTROLS FAIL: $failures of [llength $targets] macro and gate pins are reached from the core reset without a register"
     exit 1
 }
-puts "RESET CONTROLS PASS: none of [llength $targets] result macro and gate pins is reached from the core reset without a register"
+puts "RESET CONTROLS PASS: none of [llength $targets] macro and gate pins is reached from the core reset without a register"
