@@ -418,10 +418,11 @@ check that answers each finding.
      - Not fixed in release 1.2. The same path reached the macros' ``ce_in``
        and ``we_in`` pins in release 1.1 with the same outcome for the row
        being accessed; the gate moves the hazard onto the macro clock but
-       adds no new path. The fix is a registered copy of the core reset for
-       the result macros' controls, an RTL change of the result path that
-       needs its own bench run, and it is listed as open in the README.
-     - none: open
+       adds no new path. Fixed in release 1.3: the result-read FIFO's valid
+       and the return path's ready take registered copies of the core reset,
+       and the transfer itself keeps the reset (row S4).
+     - ``make check_reset_controls`` (fails on release 1.2's netlist, 36 of
+       168 pins)
    * - G4
      - The 5 ps tree-stage margin rested on routing raising every class,
        which the baseline does not show for the other functional paths and
@@ -485,3 +486,120 @@ check that answers each finding.
      - Register-only patterns in the sign-off configuration and the
        constraints, and ``*_mirror.*`` in the exceptions.
      - sign-off crossings and sdc checks
+
+Release 1.3: the speed grade
+----------------------------
+
+The plan of release 1.3 (specification, section "Speed grade") runs
+``core_clk`` at 833 ps and fixes review row G3. It was reviewed by a reviewer
+who had the requirements, the specification, the plan and the changed RTL,
+constraints and scripts. The reviewer ran the bench tests at the grade with
+a probe in the return path, swept the pair window, traced the fan-in of
+every macro and read the routed trial of the grade. Every bound that counts
+core cycles was found to hold at 833 ps. Rows S7 and S8 came from the
+derivation of the documents' times at the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The command pair windows were not derived again. The router decides
+       on a burst no sooner than five core cycles after the lane edge of its
+       first word, and the pair descriptor sets ``resync`` up to 2.05 ns and
+       three core cycles after E0, so a burst is always dropped only from
+       E0 + 2.05 ns less two core cycles: 0.05 ns at 1.0 GHz, 0.384 ns at
+       833 ps. A write whose first word comes 0.2 ns after E0 can be paired
+       or cut where the interface said it is dropped.
+     - moderate
+     - The interface and the specification give the windows in core cycles
+       and at 833 ps (dropped from E0 + 0.384 ns, paired as usual before
+       E0 - 4.4 ns, the order free between).
+     - the derivation; ``tb/pending`` row ``pair_window_at_grade``, since
+       the testbench has no cell or wire delay
+   * - S2
+     - The contract and the hand-off still described a 1.0 GHz core: the
+       interface, the integration notes, the README and the specification's
+       clock table, derivations (a) to (f), reset tables and crossing table.
+       The plan did not say which core period the block is specified at.
+     - moderate
+     - Every time that rests on core cycles is given in core cycles and at
+       833 ps, and the specification says that release 1.3 is specified and
+       signed off at 833 ps, release 1.2 at 1000 ps. Recomputed at 833 ps,
+       the 64 ns and 100 ns reset rules, the 40 ns configuration rule, the
+       11.25 ns write spacing, the aligner's skew limit, the elastic buffer
+       spare and the result read spare all hold.
+     - the documents; ``test=spacing``, ``test=resets_minimum``,
+       ``test=config_timing`` and ``test=read_latency`` at the grade
+   * - S3
+     - A result burst is cut in half when the ``phy_clk`` side sees a core
+       reset between the two cycles of the burst: the flush drops
+       ``head_valid``, ``res_valid`` is 11 and then 00, and neither
+       ``result_late`` nor ``late_results`` counts the read. This is older
+       than the grade and occurs at 1.0 GHz as well (29 cut bursts in 24
+       runs of ``test=resets_alone`` and ``test=resets_minimum``, each of
+       which passes because the model does not judge results around a core
+       reset).
+     - moderate
+     - Not fixed in release 1.3. The fix is to finish a started burst from
+       its entry (the second cycle's valid follows the start, not
+       ``head_valid``), or to count a cut burst as late and say so in the
+       interface. Listed as open in the README.
+     - none: open
+   * - S4
+     - The first G3 fix let the return path take a result read at the first
+       core edge in reset, where every other core register takes the reset.
+       The requirements allow no port to accept a transfer while the logic
+       behind it is in reset.
+     - minor
+     - The registered copies serve the macro pins and gate enables only. The
+       FIFO's read pointer still flushes at the first edge in reset, and the
+       return path takes the read only outside reset, so the macros may
+       read at that edge but no transfer is taken. A store waiting in the
+       store register yields to that read and is cleared with the reset, as
+       with a reset one edge earlier.
+     - ``make check_reset_controls``; the bench at the grade
+   * - S5
+     - ``check_reset_controls`` traced the four result macros only, though
+       every SRAM keeps its contents over a core reset. The aligner entry
+       gates and the accumulator gate are still reached from the core reset
+       without a register, and their registers are reset or unread in reset.
+     - minor
+     - The check finds the 16 macros by library cell and the gate beside
+       each, 168 pins, and runs in the layout tool as the other checks do.
+       The remaining register gates are named in the specification.
+     - ``make check_reset_controls`` on release 1.2's and 1.3's netlists
+   * - S6
+     - Estimates were stated as results: the synthesis and tree-stage slacks,
+       "about +30 ps", "about 96 mW", and the weight read path, which rests
+       on the typical-only SRAM view's 218 ps. The class table counted the
+       five result macro endpoints twice.
+     - minor
+     - Marked as estimates, replaced by the signed-off figures, count
+       corrected. The weight-word register stays the fallback.
+     - the sign-off run of release 1.3
+   * - S7
+     - The paired-as-usual bound of a command pair counted one core cycle
+       for a cut burst, but the second word can reach the router two core
+       cycles after the first. At 1.0 GHz the bound should have read
+       E0 - 4.65 ns, not E0 - 4.4 ns; the testbench saw a cut at
+       E0 - 3.94 ns, inside both.
+     - minor
+     - The bound counts two core cycles: 0.6 ns less six core cycles, which
+       is E0 - 4.4 ns at 833 ps.
+     - the derivation; ``test=spacing`` over 120 seeds at both periods
+   * - S8
+     - The second-REF window of the recovery rule (8.3 ns after the last
+       lane word) could not be derived from the RTL. The count gives 0.5 ns
+       and eleven core cycles, 11.5 ns at 1.0 GHz, and a swept REF in the
+       testbench found a front still busy at 8.70 ns at 1.0 GHz.
+     - minor
+     - The interface gives 0.5 ns and eleven core cycles, 9.7 ns at 833 ps.
+       Release 1.2's note of 8.3 ns was too short.
+     - the derivation; a REF sweep over 60 seeds at each period (a copy of
+       the bench, not committed)

@@ -797,7 +797,9 @@ Release 1.3 is a speed grade of release 1.2's function: ``core_clk`` runs at
 the DDR4 interface's 800 MHz, and shift mode is unchanged. No pipeline stage
 is added, so every count in core cycles stays as it is (2.0 cycles a burst,
 the sequencer's timing, the model) and only its time in ns moves. A lane
-cycle is now 1.5 core cycles.
+cycle is now 1.5 core cycles. Release 1.3 is specified and signed off at
+833 ps, and the times in this document and the interface document are given
+at that period. The 1.0 GHz part is served by release 1.2.
 
 We timed release 1.2's routed database as sign-off times it (its
 extraction, 5% OCV, 30 ps uncertainty) with ``core_clk`` at 833 ps. At SS
@@ -825,7 +827,7 @@ gives every class. The worst of each, and its fix:
        word buffered for its fan-out of 256
    * - sequencer counters, core reset fan-out, lane pointers into the
        aligners, ECC flags into the counters, second multiply stage
-     - 141
+     - 136
      - -84.7 to -32.8 ps, 13 to 25 cells
      - synthesis and placement repair at the grade's period
    * - clock gate enables, timed at the gate's clock pin
@@ -840,10 +842,14 @@ gives every class. The worst of each, and its fix:
 
 A synthesis of the unchanged RTL at 833 ps met its own estimate (+2.8 ps, the
 weight read to multiply), with 58,781 cells against 58,404 at 1.0 GHz, and
-its tree stage met +8.8 ps at SS. Release 1.2 gained 28 ps from the tree
-stage to the routed database, so we expect about +30 ps routed at SS. If the
-weight read to multiply class still fails after routing, the fallback is a
-register on the weight word, which adds one core cycle to the MAC pipeline
+its tree stage met +8.8 ps at SS with placement parasitics. These are
+estimates, and the weight read path rests on the typical-only SRAM view's
+218 ps clock to read data. Release 1.2 gained 28 ps from the tree stage to
+the routed database, so we expected about +30 ps routed at SS; the signed-off
+figures are in the run record "Speed grade, signed-off run". A macro 20%
+slower than its view would take about 24 ps of that. If the weight read to
+multiply class fails after routing, the fallback is a register on the weight
+word, which adds one core cycle to the MAC pipeline
 (0.83 ns of latency, no change to the burst rate, one more stage in the
 token's busy term and in the model's store timing). It is not needed unless
 a routed run shows it.
@@ -892,21 +898,34 @@ depend on the period.
 The core's clocked power grows with the frequency. In release 1.2 the
 registers, clock tree and core logic took about 21 mW of the 91.7 mW
 workload figure, most of it on ``core_clk``, and the macros' fixed charge of
-64 mW does not move. At 1.2 GHz we expect about 96 mW, under the goal of
-110 mW. The workload's data arrives at the lane rate, so the core sits idle
+64 mW does not move. At 1.2 GHz we estimated about 96 mW, under the goal of
+110 mW, before any run at the grade. The workload's data arrives at the lane rate, so the core sits idle
 for more cycles, and its clock gates hold most of the registers in them.
 
 Release 1.2 let an asserting core reset reach the result macros' ``ce``,
 ``we`` and address pins, and their gates' enables, through the result-read
 FIFO's flush and the return path's ready without a register (review row G3).
-In release 1.3 the result-read FIFO starts its flush from its registered
+In release 1.3 the result-read FIFO's ``read_valid`` drops on its registered
 copy of the reset, and the return path's ready takes a registered copy of
-the core reset. Both replace the reset term in the same gates, so the enable
-path gets shorter and no level is added. A result read can then complete at
-the first edge in reset, as it would if the reset had come a fraction of a
-cycle later. The project check ``make check_reset_controls`` traces the
-fan-in of the 36 macro and gate pins on the synthesized netlist. It fails on
-release 1.2's netlist and passes on release 1.3's.
+the core reset (``core_running``). Both replace the reset term in the same
+gates, so the enable path gets shorter and no level is added. The transfer
+itself still keeps the reset: the FIFO's read pointer flushes at the first
+edge in reset and the return path takes the read only outside reset, so no
+read is taken while the core is in reset (review row S4). At that edge the
+macros may still do a read whose data nobody takes, and a store waiting in
+the store register yields to it and is cleared with the reset, as it would
+be with a reset one edge earlier.
+
+The project check ``make check_reset_controls`` traces the fan-in of the
+168 control, address and gate enable pins of the 16 macros on the
+synthesized netlist. It fails on release 1.2's netlist (36 result macro
+pins) and passes on release 1.3's. Two kinds of register gate are still
+reached from the core reset without a register: the 72 aligner entry gates,
+whose enables follow the lane words that the front takes, and the
+accumulator gate, whose enable opens in reset so that the accumulators
+clear. The entry words are unread until the queue pointers leave reset, and
+the accumulators take the reset, so a runt pulse there changes nothing that
+is read.
 
 Wrappers
 ~~~~~~~~
