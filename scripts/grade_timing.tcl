@@ -5,8 +5,8 @@
 # (the constraints to time against, which may set another core_clk period),
 # SLACK_LIMIT_PS (endpoints up to this slack are written) and OUTPUT_DIR.
 # Writes setup.tsv (every functional endpoint at or under the limit, both
-# corners), bounds.tsv (the worst path of each bounded class) and the
-# netlist that the endpoints name.
+# corners), clocks.tsv (the worst setup slack into each clock) and bounds.tsv
+# (the worst path of each bounded class and of the accumulate path).
 
 foreach name {INPUT_DB SPEF_SS SPEF_FF SLACK_LIMIT_PS OUTPUT_DIR} {
     if {![info exists ::env($name)]} {
@@ -64,18 +64,36 @@ foreach scene {func_ss func_ff} {
 }
 close $table
 
+# Worst setup slack into each clock
+set table [open $output_dir/clocks.tsv w]
+puts $table "scene\tclock\tslack_ps\tendpoint"
+foreach scene {func_ss func_ff} {
+    foreach clock [all_clocks] {
+        set ends [find_timing_paths -path_delay max -scenes $scene -to $clock -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} {
+            continue
+        }
+        set end [lindex $ends 0]
+        puts $table [join [list $scene [get_name $clock] [format %.2f [get_property $end slack]] \
+            [get_full_name [get_property $end endpoint]]] \t]
+    }
+}
+close $table
+
 # Bounded classes whose reasons count core cycles: the worst path of each,
-# with its slack under the bound that the constraints give
+# with its slack under the bound that the constraints give, and the MAC
+# array's accumulate path
 set classes [dict create \
     reset_ports [list -from [get_ports {core_rst_n phy_rst_n host_rst_n dram_rst_n}]] \
     core_entries [list -from [get_cells {*u_lane_buffer.entry* *u_descriptor_fifo.entry* *u_result_read_fifo.entry*}] -to [get_clocks core_clk]] \
     return_entries [list -from [get_cells {*return_entry_tag* *g_return_entry*entry_data*}] -to [get_clocks phy_clk]] \
-    mirror_data [list -from [get_cells *_mirror.hold_data*]]]
+    mirror_data [list -from [get_cells *_mirror.hold_data*]] \
+    accumulate [list -from [get_cells {u_mac_array.product* u_mac_array.accumulator*}] -to [get_cells u_mac_array.accumulator*]]]
 set table [open $output_dir/bounds.tsv w]
 puts $table "scene\tclass\tslack_ps\tdata_ps\tendpoint\tstartpoint"
 foreach scene {func_ss func_ff} {
     dict for {class arguments} $classes {
-        set ends [find_timing_paths -path_delay max -scenes $scene {*}$arguments -group_path_count 1 -endpoint_path_count 1]
+        set ends [find_timing_paths -path_delay max -scenes $scene {*}$arguments -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
         if {[llength $ends] == 0} {
             puts "GRADE TIMING FAIL: no path for class $class"
             exit 1
