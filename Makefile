@@ -251,9 +251,11 @@ doc/layout_placed.png: $(PLACE)/placed.odb flow/picture.tcl
 # Equivalence of the placed netlist with the RTL
 # The proof's search depends on its thread count: at 3 threads one run found
 # no relation in 15 minutes where 4 and 8 threads proved the same netlists in
-# under four. The count is pinned at 8.
+# under four. On release 1.3's netlist 8 threads ran out of time on every
+# try, and 6 threads, with the RTL job starting from the resets, proved it
+# twice in under four minutes, so the count is pinned at 6.
 EQ = $(BUILD)/equivalence
-EQ_THREADS = 8
+EQ_THREADS = 6
 equivalence: $(EQ)/passed
 
 $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
