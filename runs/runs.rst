@@ -53,9 +53,17 @@ gates-route-third      routed ECO   +57.3 (f)   0         +5.9 (s)  0          0
 gates-final            routed ECO   +43.0 (f)   0         +5.3 (s)  0          0      5,472 hold, 71,913 cells    `gates_final`_
 signoff-gates-final    sign-off     +42.9       0         +4.9 (s)  0          0      1.2, SIGNOFF PASS, 158b315  `gates_final`_
 signoff-gates-release  release      +42.9       0         +4.9 (s)  0          0      SIGNOFF PASS, 29 passed     `gates_final`_
+baseline-833           measurement  -124.0      n/a       n/a       n/a        n/a    1.2 at 833 ps, 1,382 fail   `grade_baseline`_
+synth-833              tree         +8.8 est.   0         +7.5 est  n/a        n/a    58,781 synthesized cells    `grade_final`_
+grade-trial            routed       +44.5       0         +2.5 (s)  0          0      4,186 hold, first G3 fix    `grade_final`_
+grade-first            routed       +44.5       0         +2.5 (s)  0          0      8c1a024, superseded (S4)    `grade_final`_
+grade-final            routed       +31.8       0         -3.1 (s)  0          0      5,056 hold after the ECO    `grade_final`_
+signoff-grade-final    sign-off     +31.8       0         +4.5 (s)  0          0      1.3, SIGNOFF PASS, bc1abfb  `grade_final`_
+signoff-grade-release  release      +31.8       0         +4.5 (s)  0          0      SIGNOFF PASS, 29 passed     `grade_final`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
-Rows marked (f) give the ECO stage's own timing, which uses sign-off's
+From baseline-833 on, WNS is ``core_clk``'s at 833 ps, and the routed rows
+give the route stage's timing before its ECO. Rows marked (f) give the ECO stage's own timing, which uses sign-off's
 extraction from eco1-first on, and eco1-trial's the router's; their hold
 is the shift mode's at FF. The hold figures marked (s) are the shift mode's, at FF except for
 signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count is the KLayout deck's, all in the power grid.
@@ -78,4 +86,6 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _eco1_first: eco1_first.rst
 .. _power_baseline: power_baseline.rst
 .. _gating_first: gating_first.rst
+.. _grade_baseline: grade_baseline.rst
+.. _grade_final: grade_final.rst
 .. _gates_final: gates_final.rst
