@@ -386,9 +386,9 @@ the phase that gave it and the spread between the phases.
 
 .. include:: tables/latency.rst
 
-The table is the measurement of release 1.2, with ``core_clk`` at 1.0 GHz.
-The figure at 833 ps comes from the latency measurement of release 1.3 and
-is ``LATENCY_833_NS`` (placeholder, not yet measured).
+The table is the measurement of release 1.3 (run ``grade-final``). The
+testbench rounds the core half period to whole picoseconds, so it ran
+``core_clk`` at 834 ps. Release 1.2 measured 10.99 ns at 1.0 GHz.
 
 Power
 -----

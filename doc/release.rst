@@ -1,6 +1,111 @@
 Icefall-NDP releases
 ====================
 
+Release 1.3 serves the 1.2 GHz part and release 1.2 the 1.0 GHz part. Both
+have the same function, outline, pins and pin order.
+
+Release 1.3
+-----------
+
+Release 1.3 is the speed grade of release 1.2's function: ``core_clk`` at
+1.2 GHz (833 ps) for the faster part, with ``phy_clk`` and the lane clocks at
+the DDR4 interface's 800 MHz as before. Release 1.2 serves the 1.0 GHz part
+and is rebuilt by ``make signoff`` at commit f02ac51. Release 1.3 was built
+by ``make signoff RUN=grade-final SIGNOFF_RUN=signoff-grade-final
+RECORD=--record`` on commit bc1abfb from a clean checkout with an empty
+build folder. It keeps release 1.2's outline, die, pins, pin order, macro
+places, clock gating and hold repair.
+
+What changed
+~~~~~~~~~~~~
+
+* ``constraints/func.sdc`` sets ``core_clk`` at 833 ps, and the design
+  description gives it a period of 0.833 ns, so the locked testbench runs at
+  the grade. The reset pins' bound is one core cycle (833 ps); the crossing
+  bounds keep 1000 ps with their reasons counted at 833 ps (specification,
+  section "Speed grade").
+* Synthesis at the new period builds the accumulate adder with a carry
+  network in place of the ripple chain, and sizes the other failing classes
+  (run record "Speed grade baseline"). No pipeline stage is added, so every
+  count in core cycles, the burst rate and the model are unchanged.
+* The result macros' controls and their gates' enables take the core reset
+  through registers, and no result read is taken at the first edge in reset
+  (review rows G3, S4). ``make check_reset_controls`` holds all 16 macros.
+* The specification, the interface document and the integration notes give
+  every time that rests on core cycles in core cycles and at 833 ps. Two
+  figures of release 1.2's contract are corrected on the way: the
+  paired-as-usual bound of a command pair and the second-REF window of its
+  recovery rule (review rows S7, S8).
+* The latency sweep and the reset output bench take the core period from
+  the design description.
+
+The plan was reviewed before the layout, and rows S1 to S8 of the review
+table give each finding with its fix and the run that answers it.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run ``signoff-grade-final`` gave SIGNOFF PASS (28
+passed), with the goals of the sign-off configuration: ``core_clk`` at
+0.833 ns, power at most 110 mW (94.6 mW) and placed cells at most 80,000
+(74,096). The release run on the same build (``--release``, own ``--out``),
+``signoff-grade-release``, gave SIGNOFF PASS with the release bars: 29 passed, its record check 16 of 16 against ``runs/signoff.csv``. Every project check passed on
+``grade-final``, the hold cell count among them (5,056 against the goal of
+5,500) and the new ``check_reset_controls``. ``tb/pending`` holds three
+rows: mutant 17, the pair window at the grade and the testbench's 834 ps
+core period.
+
+Figures of 1.3
+~~~~~~~~~~~~~~
+
+=======================================  ====================  ====================  ====================
+figure                                   limit or goal         release 1.2           release 1.3
+=======================================  ====================  ====================  ====================
+``core_clk`` period                      833 ps (1.3 goal)     1000 ps               833 ps
+func setup, worst of SS, TT and FF       0 ps                  +42.9 ps at SS        +31.8 ps at SS
+func hold                                0 ps                  +6.5 ps at FF         +6.9 ps at FF
+shift hold at FF                         0 ps, 5 ps margin     +4.9 ps               +4.5 ps (+5.1 in the ECO stage)
+``core_clk`` insertion and skew, SS      350 ps, 80 ps         313.2 ps, 67.7 ps     322.3 ps, 75.9 ps
+``phy_clk`` insertion and skew, SS       150 ps, 80 ps         141.3 ps, 34.2 ps     143.5 ps, 37.2 ps
+lane clocks insertion and skew, SS       350 ps, 80 ps         94.9 ps, 16.8 ps      92.9 ps, 17.4 ps
+lane input hold from the pin             0 ps                  +11.5 ps at FF        +17.0 ps at FF
+Gray pointer datapath and bit skew       600 ps, 100 ps        311.0 ps, 82.9 ps     246.2 ps, 31.2 ps
+burst-to-result latency                  16 ns                 10.99 ns              9.17 ns
+power on the workload, TT                110 mW (goal)         91.7 mW               94.6 mW
+placed cells                             80,000 (goal)         71,913                74,096
+hold cells                               5,500 (goal)          5,472                 5,056
+static IR drop, worst rail               2%                    1.67% (VDD)           1.87% (VSS)
+SLVT share                               25%                   5.4%                  13.2%
+coverage of the RTL                      90%                   99.5%, 99.0%          99.5%, 99.0%
+mutants caught                           85% and 70%           28 of 30, 19 of 20    28 of 30, 19 of 20
+=======================================  ====================  ====================  ====================
+
+The latency is the latency script's worst over 25 lane phases, which the
+testbench runs at a core period of 834 ps (``tb/pending``).
+
+What is open in 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* A result burst cut in half by a core reset seen between its two cycles
+  (review row S3), older than the grade.
+* The pair window at the grade and the testbench's 834 ps period
+  (``tb/pending``); mutant 17, and mutants 13 and 105 as before.
+* Thinner margins than release 1.2: ``core_clk`` skew 75.9 of 80 ps at SS,
+  5,056 of 5,500 hold cells.
+* The RTL equivalence proof of CI starts from the resets (``tools/README.rst``).
+* The other items of release 1.2 that the grade does not change: G7, the
+  ``cmd_`` hold cells, P2, the functional ECO stage without new flops, the
+  rtl check's random-cycle compare points, the DRC window sampling, the
+  typical-only SRAM views and the repeated burst collectors.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds the views of release 1.3 from ``grade-final``'s routed
+database in ``build/icefall_ndp/views``: GDS, database, LEF abstract, timing
+models at SS and FF (each written in a session of its own), netlist, SPEF,
+the SDC of both modes at 833 ps and the pin order, which is unchanged.
+
 Release 1.2
 -----------
 
@@ -99,8 +204,8 @@ What is open in 1.2
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` builds the views of release 1.2 from ``gates-final``'s routed
-database in ``build/icefall_ndp/views``: GDS, database, LEF abstract, timing
+``make views`` at commit f02ac51 builds the views of release 1.2 from
+``gates-final``'s routed database in ``build/icefall_ndp/views``: GDS, database, LEF abstract, timing
 models at SS and FF, netlist, SPEF, the SDC of both modes and the pin order.
 
 Release 1.1

@@ -845,8 +845,8 @@ weight read to multiply), with 58,781 cells against 58,404 at 1.0 GHz, and
 its tree stage met +8.8 ps at SS with placement parasitics. These are
 estimates, and the weight read path rests on the typical-only SRAM view's
 218 ps clock to read data. Release 1.2 gained 28 ps from the tree stage to
-the routed database, so we expected about +30 ps routed at SS; the signed-off
-figures are in the run record "Speed grade, signed-off run". A macro 20%
+the routed database, so we expected about +30 ps routed at SS. Sign-off read
++31.8 ps (run record "Release 1.3, the speed grade"). A macro 20%
 slower than its view would take about 24 ps of that. If the weight read to
 multiply class fails after routing, the fallback is a register on the weight
 word, which adds one core cycle to the MAC pipeline
@@ -1479,9 +1479,9 @@ captures the last word to the edge that writes the macros, so it has no pin
 delay, tree insertion or pointer path. At 1.0 GHz it measured 10.99 ns, the
 worst over 25 lane-to-core phases, where the same count from the strobe edge
 gives 2.05 ns of synchronization and nine core cycles, 11.05 ns. At 833 ps
-that count gives 1.72 ns and nine core cycles, 9.21 ns. The figure at 833 ps
-comes from the latency measurement of release 1.3 and is ``LATENCY_833_NS``
-(placeholder, not yet measured).
+that count gives 1.72 ns and nine core cycles, 9.21 ns, and release 1.3's
+latency script measured 9.17 ns with the testbench's core clock at 834 ps,
+so the derivation and the measurement agree.
 
 (e) Throughput
 ~~~~~~~~~~~~~~
