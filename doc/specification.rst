@@ -1857,6 +1857,12 @@ take 57 of the 77 mW that the workload's cells draw. The write conditions
 become the gates' enables, so the function is unchanged, and the testbench
 locked for release 1.2 runs on this RTL.
 
+Release 1.3 changes the RTL only in the reset path of the result reads
+(section "Speed grade"): a registered copy of the core reset in the return
+path and a registered flush term in the result-read FIFO. The reason is
+review rows G3 and S4, and the check ``make check_reset_controls`` fails on
+release 1.2's netlist. The locked testbench passes on this RTL at 833 ps.
+
 The outline joins the targets at the freeze. Sign-off's goals bound the die
 to 66,560 um2 and the core to 64,319 um2, the 304.34 x 218.70 um die and
 300.02 x 214.38 um core of the floorplan.
