@@ -385,6 +385,9 @@ check_faults: $(ROUTE)/final.def
 	    scripts/check_scan_shift.sh $(FAULTS)/scan_cut.v $(CTS)/scan_chains.csv $(FAULTS)/scan_shift
 	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs.log 'RESET OUTPUTS FAIL: a control output' \
 	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs +stop_phy_clk
+	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs_no_reset.log \
+	    'RESET OUTPUTS FAIL: 1 of 20 domains never saw their reset asserted: phy$$' \
+	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs_no_reset +no_reset=phy_rst_n
 
 # Tables of the integration notes, from a routed design (TABLE_ROUTE), the
 # latency script and a sign-off report (SIGNOFF_DIR). RUN names the layout run, SIGNOFF_RUN the sign-off

@@ -84,7 +84,9 @@ module lane_buffer (
 
   // read side
   // The entry is selected straight from the synchronized pointer. A register
-  // in between would eat the last 0.4 ns of the buffer's margin.
+  // in between costs a core cycle (0.83 ns) and would leave 0.24 ns of the
+  // 1.07 ns spare of the three-cycle count (specification, "Elastic buffer
+  // margin").
   always_ff @(posedge core_clk) begin
     core_leaving_reset <= !core_rst_n;
   end

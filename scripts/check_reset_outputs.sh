@@ -33,7 +33,10 @@ status=0
 $simulator -f "$work/files.f" +core_period_ps=$core_period_ps "$@" > "$work/simulation.log" 2>&1 || status=$?
 sed -n '/^case:/p; /^Control outputs/,/RESET OUTPUTS/p' "$work/simulation.log" | sed 's/^ERROR: [^ ]* //'
 if [[ $status -ne 0 ]] || ! grep -q '^RESET OUTPUTS PASS' "$work/simulation.log"; then
-    grep -q 'RESET OUTPUTS' "$work/simulation.log" || tail -20 "$work/simulation.log"
+    # a run stopped before its table, by a bad option or a crash
+    if ! grep -q '^Control outputs' "$work/simulation.log"; then
+        grep 'RESET OUTPUTS FAIL' "$work/simulation.log" | sed 's/^[A-Z]*: [^ ]* //' || tail -20 "$work/simulation.log"
+    fi
     echo "RESET OUTPUTS FAIL: simulator exit $status, see $work/simulation.log"
     exit 1
 fi

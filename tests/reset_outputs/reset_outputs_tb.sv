@@ -1,10 +1,21 @@
 // Control outputs after reset, in four states
 //
 // All clocks run, all four resets are held low for the specification's 64 ns
-// and released together, and the inputs stay idle. From the release on,
-// res_valid and scan_out must never be unknown. Two plusargs make faulty
-// runs: +no_reset=PORT keeps one reset input high throughout, and
-// +stop_phy_clk holds phy_clk low, so that its domain is never reset.
+// and released together, and the inputs stay idle. Each of the 20 domains must
+// show its synchronized reset low before the release and high at the end, and
+// from the release on its control outputs must never be unknown: the valid,
+// ready, busy and event nets between blocks, the Gray pointers and handshake
+// toggles that it sends across, and the pins res_valid and scan_out.
+//
+// A domain that never sees its reset hardly shows at the pins. Its registers
+// are reset synchronously, and the simulator takes the else branch of an if on
+// an unknown reset or condition, so res_valid loads 0 all the same. The
+// synchronized reset and the crossing signals do show it.
+//
+// Two plusargs make faulty runs: +no_reset=PORT holds that reset input high
+// from time 0 (core_rst_n, phy_rst_n, host_rst_n or dram_rst_n), so that its
+// synchronizers never assert and their domains are never reset, and
+// +stop_phy_clk holds phy_clk low, so that its domain never leaves reset.
 // +core_period_ps=N sets the core_clk period and must be given.
 `timescale 1ps/1ps
 
@@ -17,10 +28,12 @@ module reset_outputs_tb;
   logic phy_clk = 1'b0;
   logic [8:0] host_lane_clk = '0;
   logic [8:0] dram_lane_clk = '0;
-  logic core_rst_n = 1'b0;
-  logic phy_rst_n = 1'b0;
-  logic host_rst_n = 1'b0;
-  logic dram_rst_n = 1'b0;
+  // Each reset input gets its first value at time 0 from the initial block
+  // below, so that a held reset never falls, not even for a delta.
+  logic core_rst_n;
+  logic phy_rst_n;
+  logic host_rst_n;
+  logic dram_rst_n;
 
   wire [287:0] res_data;
   wire [1:0]   res_valid;
@@ -82,56 +95,140 @@ module reset_outputs_tb;
     end
   end
 
+  // Domains
+  // Index 0 is the core, 1 the phy_clk domain, 2 to 10 the host lanes and 11
+  // to 19 the DRAM lanes.
+  localparam int DOMAINS = 20;
+
+  string domain_name [DOMAINS];
+  wire [DOMAINS-1:0] domain_reset_n;
+  wire [DOMAINS-1:0] domain_unknown;
+
+  // Core: nets between blocks, status, then what crosses to phy_clk.
+  // A reduction XOR is unknown when any bit is.
+  assign domain_reset_n[0] = dut.core_reset_n;
+  assign domain_unknown[0] = ^{
+    dut.host_word_valid, dut.host_front_idle, dut.host_front_in_reset,
+    dut.host_event_overrun, dut.host_event_unpaired, dut.host_event_resync,
+    dut.dram_word_valid, dut.dram_front_idle, dut.dram_front_in_reset,
+    dut.dram_event_overrun, dut.dram_event_unpaired, dut.dram_event_resync,
+    dut.descriptor_valid, dut.descriptor_ready, dut.descriptor_partner_in_reset,
+    dut.result_read_valid, dut.result_read_ready,
+    dut.config_word_valid, dut.instr_word_valid, dut.operand_word_valid,
+    dut.stream_next_valid, dut.stream_word_valid, dut.router_resync,
+    dut.start_valid, dut.clear_valid, dut.fetch_valid, dut.operand_read_valid,
+    dut.weight_write_valid, dut.mac_issue_valid, dut.mac_token_valid, dut.mac_ready,
+    dut.mac_token_busy, dut.store_full, dut.store_valid, dut.buffer_read_valid,
+    dut.running, dut.done, dut.event_config_dropped, dut.event_poison_config,
+    dut.event_rl_rejected, dut.event_start_refused, dut.event_stream_dropped,
+    dut.u_descriptor_fifo.read_pointer_gray, dut.u_result_read_fifo.read_pointer_gray,
+    dut.u_return_path.write_pointer_gray, dut.u_config_mirror.request,
+    dut.u_status_mirror.request} === 1'bx;
+
+  // phy_clk: the decoder's and launch's controls, then what crosses to the core
+  assign domain_reset_n[1] = dut.phy_reset_n;
+  assign domain_unknown[1] = ^{
+    dut.res_valid, dut.decoder_descriptor_valid, dut.decoder_descriptor_ready,
+    dut.decoder_result_read_valid, dut.read_scheduled_valid, dut.launch_busy,
+    dut.config_copy_update,
+    dut.u_descriptor_fifo.write_pointer_gray, dut.u_result_read_fifo.write_pointer_gray,
+    dut.u_return_path.read_pointer_gray, dut.u_config_mirror.acknowledge,
+    dut.u_status_mirror.acknowledge} === 1'bx;
+
+  // Lanes: the Gray write pointer, the only signal that leaves a lane domain
+  for (genvar lane = 0; lane < 9; lane++) begin : g_lane_domains
+    assign domain_reset_n[2 + lane] = dut.host_lane_reset_n[lane];
+    assign domain_unknown[2 + lane] =
+        ^dut.u_host_front.g_lane[lane].u_lane_buffer.write_pointer_gray === 1'bx;
+    assign domain_reset_n[11 + lane] = dut.dram_lane_reset_n[lane];
+    assign domain_unknown[11 + lane] =
+        ^dut.u_dram_front.g_lane[lane].u_lane_buffer.write_pointer_gray === 1'bx;
+  end
+
+  initial begin
+    domain_name[0] = "core";
+    domain_name[1] = "phy";
+    for (int lane = 0; lane < 9; lane++) begin
+      domain_name[2 + lane] = $sformatf("host_lane%0d", lane);
+      domain_name[11 + lane] = $sformatf("dram_lane%0d", lane);
+    end
+  end
+
   // Watch
   bit released = 1'b0;
-  int valid_unknown = 0;
+  bit [DOMAINS-1:0] reset_seen = '0;
+  int unknown_events [DOMAINS];
+  time first_unknown [DOMAINS];
   int scan_unknown = 0;
-  int samples = 0;
-  time valid_first_unknown = 0;
   time scan_first_unknown = 0;
+  int samples = 0;
 
-  always @(res_valid or scan_out or released) begin
-    if (released && $isunknown(res_valid)) begin
-      if (valid_unknown == 0) valid_first_unknown = $time;
-      valid_unknown++;
+  function automatic string padded(string name);
+    while (name.len() < 11) name = {name, " "};
+    return name;
+  endfunction
+
+  task automatic note_unknown();
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (domain_unknown[domain]) begin
+        if (unknown_events[domain] == 0) first_unknown[domain] = $time;
+        unknown_events[domain]++;
+      end
     end
-    if (released && $isunknown(scan_out)) begin
+    if ($isunknown(scan_out)) begin
       if (scan_unknown == 0) scan_first_unknown = $time;
       scan_unknown++;
     end
+  endtask
+
+  always @(domain_reset_n) begin
+    if (!released) begin
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        if (domain_reset_n[domain] === 1'b0) reset_seen[domain] = 1'b1;
+      end
+    end
+  end
+
+  always @(domain_unknown or scan_out or released) begin
+    if (released) note_unknown();
   end
 
   always @(posedge phy_clk or posedge core_clk) begin
     if (released) begin
       samples++;
-      if ($isunknown(res_valid)) begin
-        if (valid_unknown == 0) valid_first_unknown = $time;
-        valid_unknown++;
-      end
-      if ($isunknown(scan_out)) begin
-        if (scan_unknown == 0) scan_first_unknown = $time;
-        scan_unknown++;
-      end
+      note_unknown();
     end
   end
 
   initial begin
     string held;
+    int not_reset;
+    int not_released;
+    int unknown;
+    string not_reset_names;
+
+    foreach (unknown_events[domain]) unknown_events[domain] = 0;
     if ($test$plusargs("stop_phy_clk")) begin
       phy_clk_stopped = 1'b1;
       $display("case: phy_clk held low");
     end
-    if ($value$plusargs("no_reset=%s", held)) begin
-      case (held)
-        "core_rst_n": core_rst_n = 1'b1;
-        "phy_rst_n": phy_rst_n = 1'b1;
-        "host_rst_n": host_rst_n = 1'b1;
-        "dram_rst_n": dram_rst_n = 1'b1;
-        default: $fatal(1, "RESET OUTPUTS FAIL: no reset input named %s", held);
-      endcase
-      $display("case: %s held high", held);
-    end
+
+    // A bare +no_reset matches no name and would run a clean case.
+    held = "";
+    if ($test$plusargs("no_reset") && !$value$plusargs("no_reset=%s", held))
+      $fatal(1, "RESET OUTPUTS FAIL: +no_reset needs a reset input, as in +no_reset=phy_rst_n");
+    if (held != "" && !(held inside {"core_rst_n", "phy_rst_n", "host_rst_n", "dram_rst_n"}))
+      $fatal(1, "RESET OUTPUTS FAIL: no reset input named %s", held);
+    if (held != "") $display("case: %s held high", held);
+    core_rst_n = held == "core_rst_n";
+    phy_rst_n = held == "phy_rst_n";
+    host_rst_n = held == "host_rst_n";
+    dram_rst_n = held == "dram_rst_n";
+
     #RESET_LENGTH;
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (domain_reset_n[domain] === 1'b0) reset_seen[domain] = 1'b1;
+    end
     core_rst_n = 1'b1;
     phy_rst_n = 1'b1;
     host_rst_n = 1'b1;
@@ -141,17 +238,40 @@ module reset_outputs_tb;
 
     $display("Control outputs from the release of reset for %0d ns (%0d clock edges sampled)",
              WATCH_LENGTH / 1000, samples);
-    $display("output          unknown events  first at (ns)  verdict");
-    $display("res_valid[1:0]  %14d  %13s  %s", valid_unknown,
-             valid_unknown ? $sformatf("%0.3f", valid_first_unknown / 1000.0) : "-",
-             valid_unknown ? "FAIL" : "PASS");
-    $display("scan_out[15:0]  %14d  %13s  %s", scan_unknown,
+    not_reset = 0;
+    not_released = 0;
+    unknown = 0;
+    not_reset_names = "";
+    $display("domain       reset seen  released  unknown events  first at (ns)  verdict");
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      automatic bit good = reset_seen[domain] && domain_reset_n[domain] === 1'b1
+                           && unknown_events[domain] == 0;
+      $display("%s  %10s  %8s  %14d  %13s  %s", padded(domain_name[domain]),
+               reset_seen[domain] ? "yes" : "no", domain_reset_n[domain] === 1'b1 ? "yes" : "no",
+               unknown_events[domain],
+               unknown_events[domain] ? $sformatf("%0.3f", first_unknown[domain] / 1000.0) : "-",
+               good ? "PASS" : "FAIL");
+      if (!reset_seen[domain]) begin
+        not_reset++;
+        not_reset_names = {not_reset_names, " ", domain_name[domain]};
+      end
+      if (domain_reset_n[domain] !== 1'b1) not_released++;
+      if (unknown_events[domain]) unknown++;
+    end
+    $display("%s  %10s  %8s  %14d  %13s  %s", padded("scan_out"), "-", "-", scan_unknown,
              scan_unknown ? $sformatf("%0.3f", scan_first_unknown / 1000.0) : "-",
              scan_unknown ? "FAIL" : "PASS");
+    if (scan_unknown) unknown++;
+
     if (samples == 0) begin
       $error("RESET OUTPUTS FAIL: no clock edge was sampled");
-    end else if (valid_unknown || scan_unknown) begin
+    end else if (not_reset) begin
+      $error("RESET OUTPUTS FAIL: %0d of %0d domains never saw their reset asserted:%s",
+             not_reset, DOMAINS, not_reset_names);
+    end else if (unknown) begin
       $error("RESET OUTPUTS FAIL: a control output was unknown after reset");
+    end else if (not_released) begin
+      $error("RESET OUTPUTS FAIL: %0d of %0d domains still in reset at the end", not_released, DOMAINS);
     end else begin
       $display("RESET OUTPUTS PASS");
     end
