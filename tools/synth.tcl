@@ -28,6 +28,37 @@ foreach other {L R SL} {
         lappend barred DFFHQN*_ASAP7_75t_$other DFFASRHQN*_ASAP7_75t_$other
     }
 }
+
+# Spare kinds only
+# SPARE_KINDS_ONLY names a file of cells, one a line, and bars every other
+# standard cell, so that the cones of a patch come out in the kinds that the
+# spare cells offer. The macros stay usable.
+set spare_kinds {}
+if {[info exists ::env(SPARE_KINDS_ONLY)] && $::env(SPARE_KINDS_ONLY) ne ""} {
+    set kinds_file [open $::env(SPARE_KINDS_ONLY)]
+    foreach line [split [read $kinds_file] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            lappend spare_kinds $line
+        }
+    }
+    close $kinds_file
+    if {$spare_kinds eq {}} {
+        error "no cells in $::env(SPARE_KINDS_ONLY)"
+    }
+    set barred {}
+    foreach cell [get_lib_cells *_ASAP7_75t_*] {
+        set name [get_property $cell name]
+        if {$name ni $spare_kinds && $name ni $barred} {
+            lappend barred $name
+        }
+    }
+    foreach name $spare_kinds {
+        if {[get_lib_cells -quiet $name] eq {}} {
+            error "spare kind $name is in no library"
+        }
+    }
+}
 set_dont_use $barred
 
 # Registers are kept by name, so that the RTL checks of sign-off and the
@@ -54,8 +85,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # lane clock registers stay ungated, and with them the modules that mix
 # phy_clk with core_clk. The gate's test enable comes tied low and is joined
 # to scan_en in the floorplan.
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16 -max_bits 64 \
-    -except {u_command_decoder.* u_return_path.* *_mirror.* *u_lane_buffer.* *u_descriptor_fifo.* *u_result_read_fifo.*}
+# The gate cell is no spare kind, so a spare-kinds build has no inferred gates
+# and keeps every enable in front of its register.
+if {$spare_kinds eq {}} {
+    set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16 -max_bits 64 \
+        -except {u_command_decoder.* u_return_path.* *_mirror.* *u_lane_buffer.* *u_descriptor_fifo.* *u_result_read_fifo.*}
+}
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 

@@ -23,3 +23,8 @@ SIMULATE = poppy sim
 # Changed registers of a functional ECO: work folder, released netlist,
 # patched netlist, output folder (THREADS, BUDGET_S, CLOCKS, LIB_FILES)
 ECO_POINTS = tools/eqcheck/eco_points.sh
+
+# Least new cells of a functional ECO, with released nets reused: work folder,
+# released netlist, patched netlist, changed register inputs, output folder
+# (THREADS, BUDGET_S, CLOCKS, LIB_FILES)
+SPARE_DELTA = tools/eqcheck/spare_delta.sh
