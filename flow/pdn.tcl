@@ -35,8 +35,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram_grid -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
     -halo [lrepeat 4 [expr {$macro_halo / 2}]]
-add_pdn_stripe -grid sram_grid -layer M5 -width $strap_m5_width -pitch [expr {$strap_m5_pitch / 2}] \
-    -offset [expr {$strap_m5_pitch / 8}]
+add_pdn_stripe -grid sram_grid -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch \
+    -offset [expr {$strap_m5_pitch / 4}]
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
     -max_rows $stack_max_rows -max_columns $stack_max_rows

@@ -41,9 +41,12 @@ set phy_root_rows 6
 # Power grid
 set rail_width 0.018
 # M5 straps of 0.312 um hold four columns of stack cuts and brought the
-# static drop from 2.2% to 1.6% (run record of the third routed run).
+# static drop from 2.2% to 1.6% (run record of the third routed run). At
+# 10.8 um a channel of the south macro row could leave a cell 10 um of rail
+# from its nearest strap of one net, which set release 1.3's worst VSS drop;
+# at 5.4 um, the pitch over the SRAMs, every channel has one of each.
 set strap_m5_width 0.312
-set strap_m5_pitch 10.8
+set strap_m5_pitch 5.4
 set mesh_m8_width 1.6
 set mesh_m9_width 1.6
 set mesh_pitch 21.6
