@@ -46,7 +46,7 @@ include tools/tools.mk
 FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl
 FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/clock_gates.tcl flow/phy_region.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
     flow/scan_swap.tcl flow/phy_placement.tcl
-PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_procs.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_procs.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/spare_procs.tcl
 REPORT_SCRIPTS = $(FLOW_SCRIPTS) flow/report.tcl
 
 export DESIGN_TOP = $(DESIGN)
@@ -295,6 +295,7 @@ FORCE:
 
 # Project checks of the targets that sign-off does not measure
 include tools/checks.mk
+include eco/spares.mk
 
 CHECKS = $(BUILD)/checks
 CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUTE))/final.spef
@@ -302,9 +303,9 @@ CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUT
 show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
 
 .PHONY: checks check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_faults \
-    hold_buffers check_hold_cells check_reset_controls
+    hold_buffers check_hold_cells check_reset_controls check_spares
 checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_hold_cells \
-    check_reset_controls
+    check_reset_controls check_spares
 
 check_gray_buses: $(ROUTE)/final.def
 	@mkdir -p $(CHECKS)
@@ -334,6 +335,14 @@ check_hold_cells: $(ROUTE)/final.def
 	@mkdir -p $(CHECKS)
 	@INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $(CHECKS)/hold_cells.log 2>&1; status=$$?; \
 	    $(call show_check,$(CHECKS)/hold_cells.log,^Hold buffers); exit $$status
+
+# Spare cells of the routed design against the spare plan, with the
+# congested GCells of its global route
+SPARE_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb CONGESTION_REPORT=$(abspath $(ROUTE))/congestion.rpt
+check_spares: $(ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@$(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; status=$$?; \
+	    $(call show_check,$(CHECKS)/spares.log,^Spare cells); exit $$status
 
 # Clock arrival at each macro against the registers that feed it, and the
 # setup slack at the clock gate enables (a report, not a check)
@@ -388,6 +397,10 @@ check_faults: $(ROUTE)/final.def
 	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs_no_reset.log \
 	    'RESET OUTPUTS FAIL: 1 of 20 domains never saw their reset asserted: phy$$' \
 	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs_no_reset +no_reset=phy_rst_n
+	scripts/expect_failure.sh $(FAULTS)/spare_kind_missing.log '^SPARES FAIL: .*command has 0 nand2, fewer than [0-9]+' \
+	    env CHECK_CASE=tests/cases/spare_kind_missing.tcl $(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl
+	scripts/expect_failure.sh $(FAULTS)/spare_beyond_bound.log '^SPARES FAIL: .*[a-z]+: [0-9]+ free-row registers beyond [0-9]+ um of a spare' \
+	    env CHECK_CASE=tests/cases/spare_beyond_bound.tcl $(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl
 
 # Tables of the integration notes, from a routed design (TABLE_ROUTE), the
 # latency script and a sign-off report (SIGNOFF_DIR). RUN names the layout run, SIGNOFF_RUN the sign-off
@@ -400,8 +413,8 @@ SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 RUN ?=
 SIGNOFF_RUN ?= $(RUN)
 
-.PHONY: run_named integration_tables table_gray_buses table_clock_insertion table_latency table_power
-integration_tables: table_gray_buses table_clock_insertion table_latency table_power
+.PHONY: run_named integration_tables table_gray_buses table_clock_insertion table_latency table_power table_spares
+integration_tables: table_gray_buses table_clock_insertion table_latency table_power table_spares
 
 run_named:
 	@test -n "$(RUN)" || { echo "integration tables: name the run, as in make $(MAKECMDGOALS) RUN=route-fourth"; exit 1; }
@@ -421,6 +434,16 @@ table_clock_insertion: run_named $(TABLE_ROUTE)/final.def
 	    $(LAYOUT) scripts/clock_insertion.tcl > $(TABLE_WORK)/clock_insertion_ff.log 2>&1 || { tail -5 $(TABLE_WORK)/clock_insertion_ff.log; exit 1; }
 	@tclsh scripts/clock_insertion_table.tcl $(RUN) $(TABLE_WORK)/clock_insertion_ss.tsv $(TABLE_WORK)/clock_insertion_ff.tsv \
 	    $(TABLES)/clock_insertion.rst
+
+# Spare cells' share, and the patches of eco/ mapped onto them: the fix of
+# review row S3 (its new cells), ECO 1's cones on the spare kinds and ECO 1's
+# new cells
+SPARE_PATCHES = s3 eco/s3/cells.tsv eco1 eco/eco1/spare_cones.tsv eco1new eco/eco1/spare_cells.tsv
+table_spares: run_named $(TABLE_ROUTE)/final.def
+	@mkdir -p $(TABLE_WORK) $(TABLES)
+	@INPUT_DB=$(abspath $(TABLE_ROUTE))/final.odb PATCHES="$(SPARE_PATCHES)" RUN=$(RUN) TABLE_FILE=$(abspath $(TABLES))/spares.rst \
+	    $(LAYOUT) scripts/spare_map.tcl > $(TABLE_WORK)/spares.log 2>&1; status=$$?; \
+	    grep -E '^(patch|SPARE MAP)' $(TABLE_WORK)/spares.log || tail -5 $(TABLE_WORK)/spares.log; exit $$status
 
 table_latency: run_named
 	@mkdir -p $(TABLE_WORK) $(TABLES)

@@ -28,6 +28,7 @@ foreach group [[ord::get_db_block] getGroups] {
 odb::dbRegion_destroy $phy_region
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 # scan_en and test_mode are constant in operation, so the timer sees no slew on
 # them; the fanout limit is what builds their buffer trees.

@@ -63,6 +63,11 @@ proc untagged {name} {
     return $name
 }
 
+# A spare flop stays out of the chains until a patch stitches it in.
+proc scan_flop {inst} {
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
+
 # Scan flops by domain, with each first stage standing for its pair. Returns
 # a dictionary of domain and flop names, and fills ::followers with the
 # second stage of each first stage.
@@ -71,13 +76,13 @@ proc scan_domains {block} {
     array set ::followers {}
     set second_stages [dict create]
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && [string match *second_stage* [$inst getName]]} {
+        if {[scan_flop $inst] && [string match *second_stage* [$inst getName]]} {
             dict set second_stages [untagged [$inst getName]] [$inst getName]
         }
     }
     set domains [dict create]
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![scan_flop $inst]} continue
         set name [$inst getName]
         if {[string match *second_stage* $name]} continue
         set root [clock_root [[$inst findITerm CLK] getNet]]

@@ -62,7 +62,7 @@ proc link_length {from to} {
 set links_across_before 0
 set length_before 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![scan_flop $inst]} continue
     set net [[$inst findITerm SI] getNet]
     while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
         set from [$driver getInst]
@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
 set loose {}
 set latches {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[scan_flop $inst]} {
         set input [$inst findITerm SI]
         if {[$input getNet] ne "NULL"} {
             lappend loose [[$input getNet] getName]

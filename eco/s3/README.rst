@@ -1,0 +1,31 @@
+ECO S3: result bursts across a core reset
+=========================================
+
+A result burst takes two ``phy_clk`` cycles at the launch register, three
+when it starts in slot 1. The launch stage checks the head of the return
+FIFO at the start and reads the burst's data from that entry in every cycle
+of the burst. In release 1.3 the second cycle's valid bits also follow
+``head_valid``. When the core reset reaches the ``phy_clk`` side between the
+two cycles, the flush drops ``head_valid``, ``res_valid`` is 11 and then 00,
+and neither ``result_late`` nor ``late_results`` counts the read (review row
+S3 of the design review). The fix finishes every started burst from its
+entry. The read pointer moves only at the end of the burst's second cycle,
+also under a flush, and the core side writes no entry that the read side
+still holds, so the entry still carries the burst's data.
+
+``s3.patch`` holds the change, for ``patch -p1`` on a copy of ``rtl/``:
+
+* ``rtl/return_path.sv``: in the second cycle of a burst both valid bits
+  follow ``burst_late``, which the start set from the tag check, instead of
+  ``burst_status || head_valid``. A status burst starts with ``burst_late``
+  low, so it is unchanged. The third cycle of a slot 1 start comes from the
+  carry register as before.
+
+Without a core reset in mid-burst the head stays valid for the whole burst,
+so the change is seen only in that case. The patch adds no register and
+changes the inputs of ``res_valid[0]`` and ``res_valid[1]``, both on
+``phy_clk``. The reset table of the specification (section "A reset of one
+domain alone"), the open item in the README and the review row are to be
+updated when the patch is folded into ``rtl/``. The testbench model does not
+judge results around a core reset, so the bench passes with or without the
+patch.
