@@ -603,3 +603,57 @@ derivation of the documents' times at the grade.
        Release 1.2's note of 8.3 ns was too short.
      - the derivation; a REF sweep over 60 seeds at each period (a copy of
        the bench, not committed)
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 lays out release 1.3's function again with spare cells
+(specification, section "Spare cells"). Before its synthesis the result
+macros' reset path was timed for a late value of the registers that sample
+the asserting core reset (specification, section "Reset copies at the first
+edge in reset"), and a first form of a fix was given to a reviewer who had
+the finding, the changed RTL and the specification and who traced the fan-in
+of every macro pin on release 1.3's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S9
+     - The registered copies of G3 (``core_running``, the result-read
+       FIFO's ``read_leaving_reset``) and the FIFO's read pointer sample an
+       asynchronously asserting reset at the first edge in reset with 166.8
+       to 203.6 ps to resolve. A copy that resolves into reset later than
+       its slack while a result read is at the FIFO head lets ``we_in`` see
+       no read while ``ce_in``, the gate enable and the address still see
+       it: the macros of that half write the store register into the read's
+       vector, which a core reset must keep.
+     - moderate
+     - Not fixed in release 1.4. A first form (both copies and the read
+       FIFO's flush behind a two-flop synchronizer) was found incomplete:
+       the return FIFO's write pointer, which takes a read at E1 with the
+       raw reset in its enable, then reaches the same pins through its full
+       flag at 177.7 ps, and the weight, instruction and operand macros have
+       single samplers of the raw reset of the same kind. The planned fix
+       gives every register that reaches a macro control within a cycle a
+       synchronized reset, with a reset-control check that fails on a
+       single sampler. The rate rests on the scan flop's resolution time
+       constant at SS, not characterized.
+     - the specification's slack table (``scripts/reset_copy_slack.tcl`` on
+       release 1.3's routed database); none for the fix
+   * - S10
+     - The reset output bench passed with any one reset input held
+       inactive: it read only ``res_valid`` and ``scan_out``, and a domain
+       never reset still shows ``res_valid`` low, since the simulator takes
+       the else branch of a synchronous reset on an unknown value.
+     - moderate
+     - The bench checks, for all 20 domains, that the synchronized reset was
+       asserted and released and that the domain's control nets stay known
+       from the release on.
+     - ``make check_faults``: ``+no_reset=phy_rst_n`` fails naming the
+       ``phy`` domain

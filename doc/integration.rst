@@ -464,3 +464,19 @@ as it is.
 The timing models are written without the port driver because a model
 counts its driver into every arc. The crossings inside the block are closed
 in the block's own sign-off and need nothing from the chip constraints.
+
+Spare cells
+-----------
+
+From release 1.4 the netlist, the database and the GDS carry 1,924 spare
+cells and 276 tie cells that hold their inputs, for fixes in metal and vias
+alone (specification, section "Spare cells"). They are named
+``spare_<cluster>_<group>_<kind>_<n>``, the holders
+``spare_<cluster>_<group>_hold_<k>`` on nets ``..._low``. Every spare input
+is tied low and every output is open, so they drive no net of the design,
+take no clock and sit in no scan chain. They count in the placed cells, the
+area and the leakage (3.9 uW at the slow corner); they add no arc, load or
+pin to the timing models and the LEF abstract. A chip-level check that looks
+for unloaded outputs or tied inputs sees them under these names. The
+database keeps the gates, ties and holders dont_touch; a tool that reads the
+netlist alone should keep instances named ``spare_*``.

@@ -927,6 +927,70 @@ clear. The entry words are unread until the queue pointers leave reset, and
 the accumulators take the reset, so a runt pulse there changes nothing that
 is read.
 
+Reset copies at the first edge in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset asserts between edges, and every register that takes it
+synchronously samples it at the first core edge in reset, E1. A register
+whose reset term changes inside its window at E1 can go metastable. Most
+core registers take the reset again at the next edge and nothing reads them
+in reset. The result macros keep their contents over a core reset (section
+"A reset of one domain alone"), and since release 1.3 their pins follow the
+registers below, each of which samples the reset at E1. Slack at SS and
+833 ps on release 1.3's routed database with sign-off's extraction
+(``scripts/reset_copy_slack.tcl``; the same set-up reads sign-off's worst
+setup slack, +31.81 ps); the macro columns give the worst of the four
+result macros, all at ``g_macro[3]``:
+
+=========================================  =======  =============  ===========  =========  =========
+register                                   worst    worst end      gate enable  ``ce_in``  ``we_in``
+=========================================  =======  =============  ===========  =========  =========
+``u_return_path.core_running``             203.6    ``addr_in``    261.0        360.0      419.3
+``u_result_read_fifo.read_leaving_reset``  174.8    ``addr_in``    232.2        331.2      390.4
+``u_result_read_fifo.read_pointer_gray``   166.8    ``addr_in``    211.1        323.2      370.8
+``u_result_buffer.store_full``             168.6    instruction    357.8        471.5      none
+                                                    buffer gate
+``u_descriptor_fifo.read_leaving_reset``   239.9    router queues  none         none       none
+=========================================  =======  =============  ===========  =========  =========
+
+The first stage of a synchronizer on the same reset
+(``u_return_path.u_write_active_sync``) has 692.8 ps. Every path from the
+two copies and the read pointer to the result macros passes one net, the
+return path's "no read this cycle", which splits into the read term of
+``ce_in`` and of the gate enable on one branch and ``we_in``, the store term
+of ``ce_in`` and the address select on the other.
+
+A register that resolves within its slack gives every pin one value, and the
+macros then do one whole operation at E2: nothing, a read whose data the
+return path does not take, or the waiting store written to its own vector,
+as with a reset one edge later. From E2 on the controls come from registers
+that had a whole cycle. A register that resolves later than its slack gives
+the pins different values. With a result read at the FIFO head and the copy
+resolving into reset, ``we_in`` can see no read while ``ce_in``, the gate
+enable and the address still see the read, and the macros of that half write
+the store register into the read's vector: a corrupted write. This takes a
+late resolution of 214.2 to 563.6 ps with a store waiting and of 388.1 to
+563.6 ps without one, depending on the copy and the macro. A late
+``store_full`` alone decides only whether the waiting store is written to
+its own vector.
+
+So a macro write can be corrupted, at a rate set by the resolution time
+constant of the scan flop at SS, which has not been characterized. The fix
+is an RTL change of the macros' reset path, and it is not in release 1.4
+(review row S9). A first form, in which the two copies and the read FIFO's
+flush took the core reset through a two-flop synchronizer, was reviewed and
+found incomplete: with the copies gone, the return FIFO's write pointer,
+which takes a read at E1 with the raw reset in its enable, reaches the same
+pins through the FIFO's full flag at 177.7 ps; and the weight, instruction
+and operand macros have single samplers of the raw reset of the same kind
+(the burst router, the DRAM front's word valid, the sequencer, the
+instruction buffer's write state, the MAC array's tokens). The planned fix
+gives every register whose output reaches a macro's ``ce``, ``we``,
+address or gate enable within a cycle a reset that has passed a two-flop
+synchronizer, and extends ``make check_reset_controls`` to fail on a start
+register whose fan-in holds the core reset unless it is a synchronizer
+stage, shown failing on release 1.3's netlist.
+
 Wrappers
 ~~~~~~~~
 
@@ -1794,9 +1858,11 @@ on the typical-only SRAM model and is an estimate.
      - rails on every row, 18 nm
      - the cells' own supply
    * - M5
-     - straps of 0.312 um every 10.8 um for each net, and every 5.4 um over
-       the SRAMs, whose supply bars are on M4
-     - at 0.12 um the straps carried most of the drop (2.2%)
+     - straps of 0.312 um every 5.4 um for each net, over the SRAMs (whose
+       supply bars are on M4) and, from release 1.4, in the core too
+     - at 0.12 um the straps carried most of the drop (2.2%); at 10.8 um in
+       the core a cell in a south macro channel could be 10 um of rail from
+       its nearest strap of one net
    * - M8, M9
      - mesh of 1.6 um straps every 21.6 um
      - the supply pins are on M9
@@ -1812,7 +1878,235 @@ With these the workload drops 1.58% on VDD and 1.44% on VSS (run record of
 the third routed run, trial ``trial-wide-straps``).
 In release 1.2, whose gates take the workload from 141.3 mW to 91.7 mW
 (64 mW of either the fixed charge of the macros), the drop is 1.67% on VDD
-(sign-off run ``signoff-gates-final``).
+(sign-off run ``signoff-gates-final``). Release 1.3 read 1.35% on VDD and
+1.87% on VSS, the worst at clock buffers in the south macro channels; with
+the core straps at 5.4 um release 1.4 reads 0.89% and 0.88% at 94.6 mW
+(``signoff-spare-final``).
+
+Spare cells
+-----------
+
+From release 1.4 the base layers carry spare cells, so that a logic fix
+found after the masks are made changes metal and vias only. The spares are
+sized for the patches this block has needed: ECO 1 (run record "ECO 1, first
+run") and the fix of review row S3, whose patch is in ``eco/s3``. The plan is
+``flow/spare_plan.tcl``; ``flow/spares.tcl`` places the spares after global
+placement and ``make check_spares`` holds the routed design to the plan.
+
+Kinds
+~~~~~
+
+================  ==========================  ======================================
+kind              cell                        for
+================  ==========================  ======================================
+inv1, inv2        INVx1, INVx2                inversions, and two drive strengths
+buf2, buf4        BUFx2, BUFx4                repair buffers on a patched net
+hb1, hb4          HB1xp67, HB4xp67            hold after a patch: the delay cells
+                                              of the flow's hold repair
+nand2, nor2       NAND2x1, NOR2x1             two-input logic
+aoi21, oai21,     AOI21x1, OAI21x1,           AND-OR and OR-AND inverting gates
+aoi22, oai22      AOI22x1, OAI22x1
+ao21, ao22        AO21x1, AO22x1              multiplexers (the library has none
+                                              that the flow may use)
+xor2, xnor2       XOR2x2, XNOR2x2             compares and parity
+sdfh              SDFHx1 (LVT)                the scan flop of every register
+tiehi, tielo      TIEHIx1, TIELOx1            constants
+================  ==========================  ======================================
+
+The gates are the RVT cells of the design's most common drive strengths.
+A metal-only patch can add no cell, so a hold miss after it is mended with a
+spare delay cell only; the routed ECO of release 1.3 needed 132 delay cells
+for shift hold in the whole design.
+
+Counts
+~~~~~~
+
+Both patches were synthesized with every other cell kind set don't-use
+(``make spare_patches``, ``eco/spares.mk``), so that each patch cell has a
+spare of its kind:
+
+===============================  ==========  ==========================================
+patch                            cells       kinds
+===============================  ==========  ==========================================
+ECO 1, its 52 cones              497         INV 137, BUF 18, HB1 3, NAND2 87, NOR2 101,
+                                             AOI21 11, OAI21 14, OAI22 8, AO21 49,
+                                             AO22 44, XOR2 18, XNOR2 7
+ECO 1, new cells only            153         INV 36, BUF 3, NAND2 15, NOR2 28, AOI21 8,
+                                             OAI21 4, OAI22 2, AO21 25, AO22 31, XOR2 1
+ECO 1, repair and hold buffers   90          65 buffers on ``write_count[4]``, 25 hold
+                                             buffers on the mirrors' shift paths
+S3, its 2 cones                  356         mostly the tag compare; not planned
+S3, new cells only               8           NOR2 3, AO22 2, AO21 1, AOI22 1, INV 1
+===============================  ==========  ==========================================
+
+"New cells only" keeps every net of the patched cones that the released
+netlist already carries, as such or inverted, and is proved equal to the
+patched netlist by the equivalence tool: it is what a metal fix needs. ECO
+1's cones are on ``core_clk`` (36 router registers) and ``phy_clk`` (the 16
+kind bits of the descriptor FIFO); S3 changes the inputs of
+``u_return_path.res_valid[0]`` and ``res_valid[1]`` on ``phy_clk`` and adds
+no flop. Neither patch needs a new flop; the spare flops serve a fix that
+does.
+
+Every group holds one spare of each kind. On top of that:
+
+* the return cluster holds twice S3's new cells and one more HB1 a group;
+* the mirrors hold ECO 1's 25 hold buffers as HB1;
+* the router cluster (burst router and descriptor FIFO) holds ECO 1's whole
+  cones on the spare kinds, 497 cells, and its 65 repair buffers, taken as
+  45 BUFx2 and 20 BUFx4, so that a fix of ECO 1's class fits even as a
+  full copy of its cones.
+
+The counts of release 1.4 (layout run ``spare-final``, ``make
+check_spares``):
+
+==========  ======  =====  ====================================================
+cluster     groups  cells  on top of one of each kind a group
+==========  ======  =====  ====================================================
+return      9       197    NOR2 6, AO22 4, AO21 2, AOI22 2, INV 2, HB1 10
+command     3       57
+sequencer   11      209
+mirrors     14      291    HB1 25
+store       13      247
+router      7       695    ECO 1's cones and repair buffers (562 cells)
+grid        12      228
+total       69      1,924  and 276 holders
+==========  ======  =====  ====================================================
+
+By kind: 191 INVx1, 86 INVx2, 126 BUFx2, 95 BUFx4, 107 HB1, 69 HB4, 156
+NAND2, 176 NOR2, 80 AOI21, 83 OAI21, 71 AOI22, 77 OAI22, 120 AO21, 117 AO22,
+87 XOR2, 76 XNOR2, 69 SDFH, 69 TIEHI and 69 TIELO. The 176 delay cells cover
+release 1.3's routed hold repair (132) with room. The share of the design
+follows from the derivation and is not set in advance: 1,924 spares and 276
+holders are 2.91% of the 75,658 placed cells, 210.4 um2 or 1.70% of the cell
+area, and 3.9 uW or 0.11% of the leakage at the slow corner (``make
+table_spares``, ``doc/tables/spares.rst``).
+
+The same table maps each patch onto the spares of the routed design: each
+patch cell, at the mean place of the registers it feeds, takes the nearest
+spare of its kind that the patch has not taken. S3's 8 new cells all map,
+12.7 um at the most; ECO 1's 153 new cells map within 44.3 um, and its
+whole cones, 497 cells, within 86.9 um (31.5 um on average). The next fix
+starts from S3's patch known to fit.
+
+
+
+Places
+~~~~~~
+
+The spares follow the data flow: a cluster for each unit that fixes reach
+most, and an even grid over the rest of the rows.
+
+==========  ===========================================  ================================
+cluster     registers it serves                          why
+==========  ===========================================  ================================
+return      ``u_return_path``, ``u_result_read_fifo``    result launch and result read
+                                                         under the PHY region (S3)
+command     ``u_command_decoder``                        command capture, window decoder
+sequencer   ``u_sequencer``                              instruction sequencing
+mirrors     ``u_config_mirror``, ``u_status_mirror``     configuration and status copies
+                                                         (ECO 1's hold buffers)
+store       ``u_result_buffer``                          the result buffer's store control
+router      ``u_burst_router``, ``u_descriptor_fifo``    ECO 1
+==========  ===========================================  ================================
+
+Places are found by query on the placed design, never by coordinates.
+A cluster's groups sit at the centres of a k-centre cover of its
+registers: the farthest register not yet within 20 um of a centre becomes
+the next centre, until every register is. The grid puts a group at every
+point of a 30 um lattice, moved out of the keep-outs by at most half a
+pitch and dropped within half a pitch of another group. Centres keep 4 um
+from the keep-outs:
+
+* every macro with its halo;
+* the channels: a gap under 25 um between two macros, or between a macro
+  and the core edge, reaching 25 um past the macro's sides. These are the
+  channels of the south macro row and the band under it, where global route
+  reported all of release 1.3's congested GCells but a handful;
+* the rows under the PHY pins (24 rows from the westmost ``cmd_`` or ``res_``
+  pin less 12 um to the east edge), which hold the ``cmd_`` inputs' hold
+  cells.
+
+Bounds, from each register of a cluster to the nearest spare of each kind:
+25 um for registers in the free rows, and 130 um for registers that
+placement puts inside a keep-out. The second are the burst router's 256
+stream word registers in the south channels and the band under them, whose
+nearest free rows lie above the macro row. From every point of the free
+rows, every kind is within 40 um. ``make check_spares`` also finds no spare
+in a keep-out and none in a GCell that the route stage's global route
+reports congested.
+
+How they are held
+~~~~~~~~~~~~~~~~~
+
+Every spare is named ``spare_<cluster>_<group>_<kind>_<n>``. Every input is
+tied low by the group's holders (``spare_<cluster>_<group>_hold_<k>``,
+TIELOx1, 16 pins each, on nets ``..._low``) and every output is open. The
+gates, ties and holders and the holder nets are dont_touch, which keeps them
+through sizing, hold repair, the tree builder, the routed ECO and fill. The
+flops are left free, since a dont_touch flop stops the tree builder; their
+pins are on dont_touch nets and no repair touches a flop with an open
+output.
+
+The spare flops are out of the scan chains and out of the clock trees: their
+clock pins are tied low. A scanned spare would be a tree sink, balanced by
+the tree builder at some clock power, and the ``phy_clk`` tree has 6.5 ps of
+insertion left at SS; tied flops keep the trees, the 16 chains and their
+lengths, the scan figures and the clock power those of the design without
+spares. The cost falls on the patch: a metal fix that uses a spare flop joins
+its clock pin to a leaf net of its domain and stitches it into a chain
+(scan enable, scan input from a chain flop, its output to the next scan
+input), so that full scan holds after the patch.
+
+How far a join reaches was measured on the routed design
+(``scripts/spare_clock_join.tcl``, layout run ``spare-final``): each spare
+flop's CLK pin is joined, in the timer's copy only, to the nearest leaf net
+of its domain's tree (a clock buffer that drives register clock pins, not
+behind a clock gate), the new wire taken as a straight M5 stub of the
+Manhattan distance, the rest on the extracted parasitics.
+
+==============================  ==================  ==================
+figure, all joined at once      21 PHY region       48 core region
+                                flops on phy_clk    flops on core_clk
+==============================  ==================  ==================
+distance to the named leaf      2.8 um at most      57.5 um at most
+                                                    (grid flops)
+``phy_clk`` insertion, skew SS  +0.0, +0.0 ps       unchanged
+                                (142.8, 36.0)
+``phy_clk`` insertion FF        +0.1 ps             unchanged
+``core_clk`` insertion, skew    unchanged           +1.0 ps, +1.0 ps
+SS                                                  (skew 70.1 ps)
+``cmd_`` and ``res_`` port      unchanged           unchanged
+setup slack SS                  (83.8, 126.3 ps)
+func setup SS                   unchanged           -1.8 ps (+48.8)
+shift hold FF, joined only      unchanged (+5.8)    unchanged
+shift hold FF, joined and       +4.7 ps             -13.5 ps
+stitched into a chain
+==============================  ==================  ==================
+
+So each spare flop of the PHY region lies within 2.8 um of a named
+``phy_clk`` leaf buffer (the table per flop is in the script's report), and a
+join leaves the 7.2 ps of insertion under the 150 ps limit and the port
+budgets as they are; a single join raises its own leaf's latest sink by at
+most 0.7 ps at SS. Stitched into the nearest chain link, a PHY spare leaves
+4.7 ps of shift hold at FF. A core spare stitched into the nearest link of
+another leaf can miss shift hold by up to 28.6 ps (a join alone misses
+nothing), so a patch that stitches a core spare also puts a spare HB4 on its
+new scan link, or takes a chain flop on the spare's own leaf. The grid flops
+are up to 57.5 um from a usable leaf, and a join adds up to 14.7 ps to that
+leaf; a patch clocks such a flop through a spare BUFx4 beside it.
+
+
+What the checks see
+~~~~~~~~~~~~~~~~~~~
+
+The spares count in ``placed_cells`` and in power, and they are not hold
+cells (the hold cell count takes the hold repair's names only). The
+equivalence proofs of the placed netlist pass with them in: a spare drives
+nothing, so no compare point sees it. No sign-off check reports a spare in
+layout run ``spare-final``, so ``signoff/icefall_ndp.toml`` lists none. The
+project checks see them as the table of ``make check_spares`` shows, and the
+hold cell prediction of the tree stage leaves them out.
 
 Status of the figures
 ---------------------
@@ -1862,6 +2156,10 @@ Release 1.3 changes the RTL only in the reset path of the result reads
 path and a registered flush term in the result-read FIFO. The reason is
 review rows G3 and S4, and the check ``make check_reset_controls`` fails on
 release 1.2's netlist. The locked testbench passes on this RTL at 833 ps.
+
+Release 1.4 changes no RTL but a comment in ``rtl/lane_buffer.sv``; its
+netlist is release 1.3's synthesized netlist, and the spare cells are added
+by the layout (section "Spare cells").
 
 The outline joins the targets at the freeze. Sign-off's goals bound the die
 to 66,560 um2 and the core to 64,319 um2, the 304.34 x 218.70 um die and
