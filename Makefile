@@ -59,7 +59,8 @@ export SDC_FUNC = $(SDC_func)
 export LIB_FILES_FAST
 export SDC_SHIFT = $(SDC_shift)
 
-.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff pin_order
+.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff pin_order \
+    spare_picture
 all: place
 
 # Stamp of a stage: hashes of the files in $(1) and the words in $(2). The
@@ -238,6 +239,13 @@ doc/layout.png: $(ROUTE)/final.def flow/picture.tcl
 	@PICTURE_DEF=$(abspath $(ROUTE))/final.def PICTURE_FILE=$(abspath $(ROUTE))/final_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(ROUTE)/picture.log 2>&1 || { tail -10 $(ROUTE)/picture.log; exit 1; }
 	convert $(ROUTE)/final_full.png -resize 900x -colors 64 $@
+
+# Picture of the spare cells of the routed layout
+spare_picture: doc/spares.png
+
+doc/spares.png: $(ROUTE)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(ROUTE)/final.def $(ROUTE)/spares.svg $(LEF_FILES)
+	convert $(ROUTE)/spares.svg -resize 1000x -colors 64 $@
 
 # Picture of the placed layout
 picture: doc/layout_placed.png

@@ -167,7 +167,7 @@ foreach kind $kinds {
     }
     puts "$line [format %7d $sum]"
 }
-puts "(a<b: a found where b are needed, the larger of the groups and the plan's count)"
+puts "(a<b: a found where b are needed, one a group plus the plan's count)"
 
 # Holders: inputs tied, outputs open, dont_touch
 array set held {inputs 0 off_holder 0 outputs 0 driven 0 touchable 0 flops 0 flop_clocks 0 holder_faults 0 net_faults 0}

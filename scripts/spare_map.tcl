@@ -182,14 +182,14 @@ lappend lines ""
 lappend lines "Distances are Manhattan, from the mean place of the registers that a"
 lappend lines "patch cell feeds to the spare's centre. Cell by cell:"
 lappend lines ""
-lappend lines "=======  ================  ======  ==============================  ========="
-lappend lines "patch    patch cell        kind    spare                           um"
-lappend lines "=======  ================  ======  ==============================  ========="
+lappend lines "=======  ====================  ======  ====================================  ========="
+lappend lines "patch    patch cell            kind    spare                                 um"
+lappend lines "=======  ====================  ======  ====================================  ========="
 foreach row $detail {
     lassign $row patch cell kind spare um
-    lappend lines [format "%-7s  %-16s  %-6s  %-30s  %9s" $patch $cell $kind $spare $um]
+    lappend lines [format "%-7s  %-20s  %-6s  %-36s  %9s" $patch $cell $kind $spare $um]
 }
-lappend lines "=======  ================  ======  ==============================  ========="
+lappend lines "=======  ====================  ======  ====================================  ========="
 set handle [open $::env(TABLE_FILE) w]
 puts $handle [join $lines "\n"]
 close $handle
