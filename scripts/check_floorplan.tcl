@@ -496,10 +496,17 @@ proc flop_output {inst} {
     return ""
 }
 
+# Spare flops stay out of the chains until a patch stitches them in
+# (specification, section "Spare cells").
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_scan_flop [$inst getMaster]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 set stage [expr {[info exists ::env(SCAN_STAGE)] ? $::env(SCAN_STAGE) : "stitched"}]
@@ -509,6 +516,7 @@ if {$stage eq "unstitched"} {
 } else {
     set chains 0
     set chained 0
+    set spares_chained 0
     set lengths {}
     set broken {}
     set synchronizer_faults {}
@@ -529,9 +537,12 @@ if {$stage eq "unstitched"} {
                 }
             }
             incr length
+            if {[string match spare_* [$inst getName]]} {
+                incr spares_chained
+            }
             set previous $inst
             set output [flop_output $inst]
-            if {$output eq "" || $length > $scan_flops} {
+            if {$output eq "" || $length > $scan_flops + $spare_flops} {
                 set step {}
                 break
             }
@@ -547,8 +558,9 @@ if {$stage eq "unstitched"} {
     }
     verdict scan_chains [expr {$chains == $target_chains && [llength $broken] == 0}] \
         "$chains of $target_chains chains run from scan_in to scan_out[expr {[llength $broken] ? ": [join [lrange $broken 0 3] {; }]" : {}}]"
-    verdict scan_flops [expr {$chained == $scan_flops && $scan_flops > 0}] \
-        "$chained of $scan_flops scan flops on a chain[expr {[llength $lengths] ? [format {, lengths %d..%d} [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]] : {}}]"
+    verdict scan_flops [expr {$chained - $spares_chained == $scan_flops && $spares_chained == 0 && $scan_flops > 0}] \
+        "[expr {$chained - $spares_chained}] of $scan_flops scan flops on a chain[expr {[llength $lengths] ? [format {, lengths %d..%d} [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]] : {}}];\
+        $spares_chained of $spare_flops spare flops on a chain (none expected)"
     verdict scan_synchronizers [expr {[llength $synchronizer_faults] == 0}] \
         "[llength $synchronizer_faults] first stages hand on to another flop[expr {[llength $synchronizer_faults] ? ": [lindex $synchronizer_faults 0]" : {}}]"
 }
