@@ -1,8 +1,114 @@
 Icefall-NDP releases
 ====================
 
-Release 1.3 serves the 1.2 GHz part and release 1.2 the 1.0 GHz part. Both
+Release 1.4 serves the 1.2 GHz part and is the base for metal-only fixes;
+release 1.3, its function without spare cells, is rebuilt by ``make
+signoff`` at commit 37641a0, and release 1.2 serves the 1.0 GHz part. All
 have the same function, outline, pins and pin order.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out release 1.3's function again with spare cells in the
+base layers, so that a logic fix found after the masks are made changes
+metal and vias only. It was built by ``make signoff RUN=spare-final
+SIGNOFF_RUN=signoff-spare-final RECORD=--record`` on commit e6eaf84 from a
+clean checkout with an empty build folder. The RTL, the constraints, the
+period (833 ps) and the function are release 1.3's; the outline, die, pins,
+pin order (``doc/pin_order.csv`` unchanged), macro places, clock gating and
+hold repair too.
+
+What changed
+~~~~~~~~~~~~
+
+* 1,924 spare cells of 19 kinds in 69 groups, with 276 tie cells that hold
+  their inputs low (specification, section "Spare cells"): a group beside
+  every 20 um of the return path and result read, the command decoder, the
+  sequencer, the mirrors, the result buffer's store and the burst router
+  with the descriptor FIFO, and a 30 um grid elsewhere, out of the macro
+  channels and the rows under the PHY pins. Their counts come from ECO 1
+  and the fix of review row S3 synthesized on the spare kinds alone (``make
+  spare_patches``); the router cluster holds ECO 1's whole cones.
+* The spare flops are out of the scan chains and the clock trees, so the 16
+  chains, the trees and their figures are those of the design without
+  spares. A patch that uses one joins it to a named leaf (specification,
+  section "Spare cells", "How they are held").
+* ``make check_spares`` holds counts, ties, distance bounds and places on
+  the routed design; ``make table_spares`` maps S3's patch and ECO 1 onto
+  the routed spares (``doc/tables/spares.rst``).
+* The M5 straps in the core are every 5.4 um, as over the SRAMs: the worst
+  IR drop falls from 1.87% (VSS) to 0.89% (VDD), both rails now even.
+* The reset output bench checks every domain's reset and control nets, and
+  ``make check_faults`` runs it with one reset held (review row S10).
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run ``signoff-spare-final`` gave SIGNOFF PASS (28
+passed), with the goals of the sign-off configuration: ``core_clk`` at
+0.833 ns, power at most 110 mW (94.6 mW) and placed cells at most 80,000
+(75,658). The release run on the same build (``--release``, own ``--out``),
+``signoff-spare-release``, gave SIGNOFF PASS with the release bars: 29
+passed, goals 6 of 6, its record check 16 of 16 against
+``runs/signoff.csv``. Every project check passed on ``spare-final``,
+``check_spares`` and the hold cell count among them (4,834 against the goal
+of 5,500), and ``make check_faults`` failed each of its 11 fault cases as
+expected. No sign-off check reports a spare, so the sign-off configuration
+lists none.
+
+Figures of 1.4
+~~~~~~~~~~~~~~
+
+=======================================  ====================  ====================  ====================
+figure                                   limit or goal         release 1.3           release 1.4
+=======================================  ====================  ====================  ====================
+``core_clk`` period                      833 ps (goal)         833 ps                833 ps
+func setup, worst of SS, TT and FF       0 ps                  +31.8 ps at SS        +50.8 ps at SS
+func hold                                0 ps                  +6.9 ps at FF         +8.3 ps at FF
+shift hold at FF                         0 ps, 5 ps margin     +4.5 ps               +5.4 ps (+5.8 in the ECO stage)
+``core_clk`` insertion and skew, SS      350 ps, 80 ps         322.3 ps, 75.9 ps     302.1 ps, 69.2 ps
+``phy_clk`` insertion and skew, SS       150 ps, 80 ps         143.5 ps, 37.2 ps     142.8 ps, 36.0 ps
+lane clocks insertion and skew, SS       350 ps, 80 ps         92.9 ps, 17.4 ps      93.7 ps, 17.6 ps
+lane input hold from the pin             0 ps                  +17.0 ps at FF        +17.5 ps at FF
+Gray pointer datapath and bit skew       600 ps, 100 ps        246.2 ps, 31.2 ps     252.1 ps, 64.7 ps
+burst-to-result latency                  16 ns                 9.17 ns               9.17 ns
+power on the workload, TT                110 mW (goal)         94.6 mW               94.6 mW
+placed cells                             80,000 (goal)         74,096                75,658
+spare cells and holders                  none                  none                  1,924 and 276
+hold cells                               5,500 (goal)          5,056                 4,834
+static IR drop, VDD and VSS              2% each               1.35%, 1.87%          0.89%, 0.88%
+SLVT share                               25%                   13.2%                 13.7%
+coverage of the RTL                      90%                   99.5%, 99.0%          99.5%, 99.0%
+mutants caught                           85% and 70%           28 of 30, 19 of 20    28 of 30, 19 of 20
+=======================================  ====================  ====================  ====================
+
+What is open in 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* Review row S3 is not fixed: its patch (``eco/s3``) is mapped onto the
+  spares, 12.7 um at the most, and the next fix applies it in metal.
+* Review row S9: a result macro write can be corrupted when a register that
+  samples the asserting core reset resolves later than its slack (214 ps at
+  the least); the fix, every macro control behind a synchronized reset, is
+  planned and not made, and the rate is not known.
+* The burst router's stream word registers in the south channels have some
+  spare kinds only within 97.8 um (bound 130 um); a core spare flop stitched
+  into a chain link of another leaf needs a spare delay cell on that link.
+* The items of release 1.3 that this release does not change: the pair
+  window and the 834 ps bench period (``tb/pending``), mutants 17, 13 and
+  105, G7, the ``cmd_`` hold cells, P2, the functional ECO stage without new
+  flops, CI's equivalence from the resets, the rtl check's random-cycle
+  compare points, the DRC window sampling, the typical-only SRAM views and
+  the repeated burst collectors.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds the views of release 1.4 from ``spare-final``'s routed
+database in ``build/icefall_ndp/views``: GDS, database, LEF abstract, timing
+models at SS and FF, netlist, SPEF, the SDC of both modes and the pin order.
+The netlist and database carry the spares under their ``spare_*`` names
+(integration notes, section "Spare cells").
 
 Release 1.3
 -----------

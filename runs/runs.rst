@@ -60,6 +60,13 @@ grade-first            routed       +44.5       0         +2.5 (s)  0          0
 grade-final            routed       +31.8       0         -3.1 (s)  0          0      5,056 hold after the ECO    `grade_final`_
 signoff-grade-final    sign-off     +31.8       0         +4.5 (s)  0          0      1.3, SIGNOFF PASS, bc1abfb  `grade_final`_
 signoff-grade-release  release      +31.8       0         +4.5 (s)  0          0      SIGNOFF PASS, 29 passed     `grade_final`_
+t14a                   clock tree   +22.9 est.  0         +6.5 est  n/a        n/a    spares in the south band    `spares_final`_
+t14b                   routed       +45.1       0         +5.0 (s)  0          0      4,882 hold, holder names    `spares_final`_
+t14c                   sign-off     +38.6       0         +6.1 (s)  0          0      SIGNOFF PASS, 1,924 spares  `spares_final`_
+t14d                   routed       +50.6       0         +5.8 (s)  0          0      M5 at 5.4 um, IR 0.89%      `spares_final`_
+spare-final            routed       +50.6       0         +3.7 (s)  0          0      4,834 hold after the ECO    `spares_final`_
+signoff-spare-final    sign-off     +50.8       0         +5.4 (s)  0          0      1.4, SIGNOFF PASS, e6eaf84  `spares_final`_
+signoff-spare-release  release      +50.8       0         +5.4 (s)  0          0      SIGNOFF PASS, 29 passed     `spares_final`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 From baseline-833 on, WNS is ``core_clk``'s at 833 ps, and the routed rows
@@ -89,3 +96,4 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _grade_baseline: grade_baseline.rst
 .. _grade_final: grade_final.rst
 .. _gates_final: gates_final.rst
+.. _spares_final: spares_final.rst
