@@ -46,10 +46,13 @@ if {[info exists ::env(SPARE_KINDS_ONLY)] && $::env(SPARE_KINDS_ONLY) ne ""} {
     if {$spare_kinds eq {}} {
         error "no cells in $::env(SPARE_KINDS_ONLY)"
     }
+    # The clock gate stays usable for the inferred gates alone, so that the
+    # registers behind them pair with the release's; a patch's cones never
+    # take one.
     set barred {}
     foreach cell [get_lib_cells *_ASAP7_75t_*] {
         set name [get_property $cell name]
-        if {$name ni $spare_kinds && $name ni $barred} {
+        if {$name ni $spare_kinds && $name ni $barred && $name ne "ICGx2_ASAP7_75t_R"} {
             lappend barred $name
         }
     }
@@ -85,12 +88,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # lane clock registers stay ungated, and with them the modules that mix
 # phy_clk with core_clk. The gate's test enable comes tied low and is joined
 # to scan_en in the floorplan.
-# The gate cell is no spare kind, so a spare-kinds build has no inferred gates
-# and keeps every enable in front of its register.
-if {$spare_kinds eq {}} {
-    set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16 -max_bits 64 \
-        -except {u_command_decoder.* u_return_path.* *_mirror.* *u_lane_buffer.* *u_descriptor_fifo.* *u_result_read_fifo.*}
-}
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16 -max_bits 64 \
+    -except {u_command_decoder.* u_return_path.* *_mirror.* *u_lane_buffer.* *u_descriptor_fifo.* *u_result_read_fifo.*}
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
