@@ -55,13 +55,15 @@ derates and no common-path credit) was set by
 ``u_burst_router.stream_word_data[15]`` at 322.3 ps late, behind the
 inferred gate ``clockgate$_10`` on ``clkbuf_leaf_7__020680_``, and by an
 aligner entry word of host lane 2 at 246.4 ps early. Two causes: the derate
-gap at one sink, 46.4 ps (15.8% of its insertion, with min and max slews up
-to twice apart), and a tail of 445 sinks above 315 ps on the one leaf buffer
-that drove 13 gate clock pins over 58 x 100 um in the congested band under
-the south macro row (41.5 fF of wire against 9 to 12 fF for its siblings),
-which routing slowed by about 11 ps against the tree stage. A trial of the
-tree with a 30 um sink cluster diameter moved the tail to other groups
-(66.4 against 67.2 ps at the tree stage) and was not taken. In
+gap at the earliest sink, 46.4 ps (15.8% of its late arrival, with late and
+early slews up to 2.3 times apart on its branch), and a tail of 445 sinks
+above 315 ps, all on the one leaf buffer that drove 13 gate clock pins over
+58 x 100 um in the congested band under the south macro row. That leaf
+drove 41.5 fF of wire, the most of the 31 leaves below
+``clkbuf_3_1__f__020680_``, whose others drive 2.7 to 20.9 fF. A trial of
+the tree with a 30 um sink cluster diameter moved the tail to other groups
+and was not taken. Its database was not kept, so no figure of it is quoted
+here (release 1.3's own tree stage reads 67.2 ps). In
 ``spare-final`` the skew is 69.2 ps at SS (check) and 66.7 ps in sign-off,
 with no change to the tree: the placement with the spares spread that leaf's
 gates, the latest sink is now a return FIFO entry behind its gate (302.1 ps)
@@ -71,16 +73,15 @@ the 69.2 ps, 45.5 ps is the derate gap at the latest sink. What would bring
 it well under 70 ps is less insertion, since the derate gap scales with it;
 no trial tested that.
 
-VSS IR drop. Release 1.3's worst VSS points (1.87%) were the clock buffers
-``clkbuf_3_1__f__020680_`` and ``clkbuf_leaf_7__020680_`` in the channels
-between the south macros, 9.7 and 6.2 um of M1/M2 rail from the nearest
-usable VSS strap (one VSS strap of the channel ended under a macro halo and
-joined no rail), against 4.3 and 0.8 um for VDD. The grid itself is
-symmetric (14 pin shapes, 10 M8 and 14 M9 stripes, 140 M8-M9 arrays a
-rail). At 10.8 um pitch every offset left some channel with one net's strap
-about 10 um from a rail's end. At 5.4 um, the pitch over the SRAMs, every
-channel has one of each within 5.5 um: 0.89% on VDD and 0.88% on VSS in
-``signoff-spare-final``.
+VSS IR drop. Release 1.3's worst VSS points (1.87% and 1.83%) were the
+clock buffers ``clkbuf_3_1__f__020680_`` and ``clkbuf_leaf_7__020680_`` in
+the channels between the south macros, 9.7 and 6.2 um of M1 rail from the
+nearest M2-to-M5 stack of VSS on their own rail, against 4.3 and 0.8 um for
+VDD. The grid itself is symmetric (14 pin shapes, 123 M5, 10 M8 and 14 M9
+stripes, 140 M8-M9 via arrays a net). At 10.8 um pitch some cells sat 10.0
+um (VDD) and 10.2 um (VSS) of rail from the nearest stack of a net. At
+5.4 um, the pitch over the SRAMs, every cell has a stack of each net within
+5.1 um: 0.89% on VDD and 0.88% on VSS in ``signoff-spare-final``.
 
 Hold cells
 ----------
@@ -226,9 +227,23 @@ and its extracted SPEF (``route/final.odb``, ``route/final.spef``):
 and, for the slack table of section "Reset copies at the first edge in
 reset", ``scripts/reset_copy_slack.tcl`` with release 1.3's routed database
 and its sign-off run's SS and FF parasitics (``SPEF_SS``, ``SPEF_FF``).
-The ``core_clk`` sink table of release 1.3 and of ``spare-final`` and the IR
-maps came from analysis scripts that are not committed; their figures are
-quoted above with the instances and places they name.
+
+The ``core_clk`` figures of section "The two thin margins" (latest and
+earliest sinks with their gates and leaves, derate gaps and slew ratios,
+the 445 sinks above 315 ps and their leaf, its load box and wire against
+the other leaves, the 1,526 sinks within 5 ps of the latest) come from
+``scripts/clock_sink_table.tcl`` on the routed database and SPEF of release
+1.3 and of ``spare-final``, and release 1.3's 67.2 ps at the tree stage from
+the same script on its ``cts/cts.odb`` without ``SPEF_FILE``. The IR figures
+(worst points, rail distances to the nearest stack, the grid census and the
+largest distance of any cell) come from ``scripts/ir_strap_distance.tcl`` on
+the routed database with ``IR_DIR`` set to the sign-off run's ``ir`` folder,
+whose voltage maps it reads:
+
+.. code-block:: text
+
+   INPUT_DB=... SPEF_FILE=... $(LAYOUT) scripts/clock_sink_table.tcl
+   INPUT_DB=... IR_DIR=.../signoff/icefall_ndp/ir $(LAYOUT) scripts/ir_strap_distance.tcl
 
 Open
 ----
