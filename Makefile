@@ -59,7 +59,7 @@ export SDC_FUNC = $(SDC_func)
 export LIB_FILES_FAST
 export SDC_SHIFT = $(SDC_shift)
 
-.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff pin_order \
+.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff signoff_r14 pin_order \
     spare_picture
 all: place
 
@@ -275,20 +275,32 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 # Landing check: the flow through placement with its checks, then equivalence
 ci:
 	scripts/ci_signoff.sh function
+	$(MAKE) r15_sources
+	scripts/ci_signoff.sh function signoff/$(DESIGN)_r15.toml
 	$(MAKE) place equivalence
 	@cat $(PLACE)/summary_func.txt
 	scripts/ci_signoff.sh early $(PLACE)/placed.def
 	FLOORPLAN_DEF=$(abspath $(PLACE))/placed.def $(LAYOUT) scripts/check_floorplan.tcl
 	LAYOUT_SHELL="$(LAYOUT)" scripts/check_floorplan_faults.sh $(PLACE)/placed.def $(BUILD)/floorplan_faults
 
-# Whole sign-off: the design to GDS, the hand-off views, the project checks
-# on the routed database, every check of the sign-off command, then the tables
-# of the integration notes. RUN names the run in those tables.
-# RECORD=--record writes the run's figures to runs/signoff.csv. Every step
-# runs, and a failure of any fails the target.
+# Whole sign-off of the released design, release 1.5: release 1.4 to GDS,
+# the metal-only ECO on its routed database, the hand-off views, the project
+# checks on the ECO's routed database, every check of the sign-off command
+# with release 1.5's configuration, then the tables of the integration notes.
+# RUN names the run in those tables. RECORD=--record writes the run's figures
+# to runs/signoff.csv. Every step runs, and a failure of any fails the target.
+# signoff_r14 signs off release 1.4 alone, as its release did.
 SIGNOFF_CORES ?= 14
 RECORD ?=
-signoff: run_named gds views
+signoff: run_named r15_gds r15_views
+	@status=0; $(MAKE) -k r15_checks || status=1; \
+	    mkdir -p build/signoff; \
+	    signoff run signoff/$(DESIGN)_r15.toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN)_r15.log 2>&1 || status=1; \
+	    tail -n 3 build/signoff/$(DESIGN)_r15.log; \
+	    $(MAKE) integration_tables TABLE_ROUTE=$(R15_ROUTE) SIGNOFF_DIR=build/signoff/$(DESIGN)_r15 || status=1; \
+	    exit $$status
+
+signoff_r14: run_named gds views
 	@status=0; $(MAKE) -k checks || status=1; \
 	    mkdir -p build/signoff; \
 	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN).log 2>&1 || status=1; \
@@ -304,9 +316,15 @@ FORCE:
 # Project checks of the targets that sign-off does not measure
 include tools/checks.mk
 include eco/spares.mk
+include eco/release15.mk
 
-CHECKS = $(BUILD)/checks
-CHECK_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb SPEF_FILE=$(abspath $(ROUTE))/final.spef
+# The checks read release 1.4's routed design unless CHECK_ROUTE names
+# another (release 1.5's, through make r15_checks)
+CHECK_ROUTE ?= $(ROUTE)
+CHECKS ?= $(BUILD)/checks
+CHECK_DESIGN_JSON ?= design.json
+RESET_CONTROLS_NETLIST ?= $(SYNTH)/$(DESIGN).v
+CHECK_DESIGN = INPUT_DB=$(abspath $(CHECK_ROUTE))/final.odb SPEF_FILE=$(abspath $(CHECK_ROUTE))/final.spef
 # Prints a check's table from its log, or the log's end if it has none
 show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
 
@@ -315,73 +333,91 @@ show_check = { sed -n '/$(2)/,$$p' $(1) | grep . || tail -20 $(1); }
 checks: check_gray_buses check_clock_trees check_outline check_scan_shift check_reset_outputs check_lane_hold check_hold_cells \
     check_reset_controls check_spares
 
-check_gray_buses: $(ROUTE)/final.def
+check_gray_buses: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(CHECKS)
 	@$(CHECK_DESIGN) $(LAYOUT) scripts/check_gray_buses.tcl > $(CHECKS)/gray_buses.log 2>&1; status=$$?; \
 	    $(call show_check,$(CHECKS)/gray_buses.log,^Gray pointer buses); exit $$status
 
-check_clock_trees: $(ROUTE)/final.def
+check_clock_trees: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(CHECKS)
 	@$(CHECK_DESIGN) $(LAYOUT) scripts/check_clock_trees.tcl > $(CHECKS)/clock_trees.log 2>&1; status=$$?; \
 	    $(call show_check,$(CHECKS)/clock_trees.log,^Clock trees); exit $$status
 
-check_outline: $(ROUTE)/final.def
-	@python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(ROUTE)/final.def --lef $(LEF_FILES)
+check_outline: $(CHECK_ROUTE)/final.def
+	@python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(CHECK_ROUTE)/final.def --lef $(LEF_FILES)
 
-check_scan_shift: $(ROUTE)/final.def
-	@SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/check_scan_shift.sh $(ROUTE)/final.v $(CTS)/scan_chains.csv $(CHECKS)/scan_shift
+check_scan_shift: $(CHECK_ROUTE)/final.def
+	@SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/check_scan_shift.sh $(CHECK_ROUTE)/final.v $(CTS)/scan_chains.csv $(CHECKS)/scan_shift
 
 # One set of extraction rules serves both corners, so both read the same SPEF.
-check_lane_hold: $(ROUTE)/final.def
+check_lane_hold: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(CHECKS)
-	@LANE_HOLD_DEF=$(ROUTE)/final.def LANE_HOLD_SPEF_SS=$(ROUTE)/final.spef LANE_HOLD_SPEF_FF=$(ROUTE)/final.spef \
+	@LANE_HOLD_DEF=$(CHECK_ROUTE)/final.def LANE_HOLD_SPEF_SS=$(CHECK_ROUTE)/final.spef LANE_HOLD_SPEF_FF=$(CHECK_ROUTE)/final.spef \
 	    $(LAYOUT) scripts/check_lane_hold.tcl > $(CHECKS)/lane_hold.log 2>&1; status=$$?; \
 	    grep -E '^(SS|FF) |^wires|^LANE HOLD' $(CHECKS)/lane_hold.log || tail -20 $(CHECKS)/lane_hold.log; exit $$status
 
 # Hold cells of the routed design against their goal
-check_hold_cells: $(ROUTE)/final.def
+check_hold_cells: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(CHECKS)
-	@INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $(CHECKS)/hold_cells.log 2>&1; status=$$?; \
+	@INPUT_DB=$(abspath $(CHECK_ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $(CHECKS)/hold_cells.log 2>&1; status=$$?; \
 	    $(call show_check,$(CHECKS)/hold_cells.log,^Hold buffers); exit $$status
 
 # Spare cells of the routed design against the spare plan, with the
 # congested GCells of its global route
-SPARE_DESIGN = INPUT_DB=$(abspath $(ROUTE))/final.odb CONGESTION_REPORT=$(abspath $(ROUTE))/congestion.rpt
-check_spares: $(ROUTE)/final.def
+CHECK_SPARE_MAP ?=
+SPARE_DESIGN = INPUT_DB=$(abspath $(CHECK_ROUTE))/final.odb CONGESTION_REPORT=$(abspath $(ROUTE))/congestion.rpt SPARE_MAP=$(CHECK_SPARE_MAP)
+check_spares: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(CHECKS)
 	@$(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; status=$$?; \
 	    $(call show_check,$(CHECKS)/spares.log,^Spare cells); exit $$status
 
+# Setup and hold slack at the res_valid ports (a report, not a check)
+.PHONY: port_slack
+port_slack: $(CHECK_ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@$(CHECK_DESIGN) $(LAYOUT) scripts/port_slack.tcl > $(CHECKS)/port_slack.log 2>&1; status=$$?; \
+	    $(call show_check,$(CHECKS)/port_slack.log,^Port slack); exit $$status
+
 # Clock arrival at each macro against the registers that feed it, and the
 # setup slack at the clock gate enables (a report, not a check)
 .PHONY: macro_clocks
-macro_clocks: $(ROUTE)/final.def
+macro_clocks: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(CHECKS)
 	@$(CHECK_DESIGN) $(LAYOUT) scripts/macro_clocks.tcl > $(CHECKS)/macro_clocks.log 2>&1; status=$$?; \
 	    $(call show_check,$(CHECKS)/macro_clocks.log,^Macro clock); exit $$status
 
 # Hold buffers by what they feed, after the tree stage and after routing
-hold_buffers: $(ROUTE)/final.def
+hold_buffers: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(CHECKS)
 	@status=0; for database in cts/cts route/final; do \
 	    log=$(CHECKS)/hold_buffers_$${database%/*}.log; \
 	    INPUT_DB=$(BUILD)/$$database.odb $(LAYOUT) scripts/count_hold_buffers.tcl > $$log 2>&1 || status=1; \
 	    $(call show_check,$$log,^Hold buffers); done; exit $$status
 
-# The core reset reaches the macros' pins and gate enables only through
-# registers, on the synthesized netlist
-check_reset_controls: $(SYNTH)/$(DESIGN).v
+# No register that samples an asynchronously asserting reset, other than a
+# synchronizer's first stage, reaches a macro's pins, its gate enable or state
+# that the reset keeps within a cycle, and no reset reaches them without a
+# register. The full table and one path of each register are in the log.
+check_reset_controls: $(RESET_CONTROLS_NETLIST)
 	@mkdir -p $(CHECKS)
 	@NETLIST=$(abspath $<) $(LAYOUT) scripts/check_reset_controls.tcl > $(CHECKS)/reset_controls.log 2>&1; status=$$?; \
-	    grep '^RESET CONTROLS' $(CHECKS)/reset_controls.log | tail -5 || tail -20 $(CHECKS)/reset_controls.log; \
+	    sed -n '/^Reset samplers/,/^$$/p' $(CHECKS)/reset_controls.log; \
+	    grep '^RESET CONTROLS' $(CHECKS)/reset_controls.log || tail -20 $(CHECKS)/reset_controls.log; \
 	    grep -q '^RESET CONTROLS PASS' $(CHECKS)/reset_controls.log && exit $$status || exit 1
 
 check_reset_outputs:
-	@SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/check_reset_outputs.sh $(CHECKS)/reset_outputs
+	@DESIGN_JSON=$(CHECK_DESIGN_JSON) SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/check_reset_outputs.sh $(CHECKS)/reset_outputs
 
 # Each check once on a fault case of tests/cases, where it must fail
 FAULTS = $(CHECKS)/faults
-check_faults: $(ROUTE)/final.def
+# The reset control check runs on the routed netlist of release 1.4, whose core
+# reset still asserts between core edges, and must name review row S9's
+# samplers of it
+RESET_CONTROLS_RELEASED ?= $(ROUTE)/final.v
+RESET_CONTROLS_SAMPLERS = u_result_read_fifo.read_leaving_reset u_result_read_fifo.read_pointer_gray \
+    u_result_buffer.store_full u_return_path.write_pointer_gray u_burst_router.dram_in_burst u_dram_front.word_valid \
+    u_sequencer.running u_instruction_buffer.writing u_mac_array.word_token
+check_faults: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(FAULTS)
 	scripts/expect_failure.sh $(FAULTS)/gray_bus_detour.log '^GRAY BUSES FAIL' \
 	    env CHECK_CASE=tests/cases/gray_bus_detour.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_gray_buses.tcl
@@ -389,26 +425,32 @@ check_faults: $(ROUTE)/final.def
 	    env CHECK_CASE=tests/cases/gray_bus_renamed.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_gray_buses.tcl
 	scripts/expect_failure.sh $(FAULTS)/clock_tree_slow_leaf.log '^host_lane4_clk .* FAIL' \
 	    env CHECK_CASE=tests/cases/clock_tree_slow_leaf.tcl $(CHECK_DESIGN) $(LAYOUT) scripts/check_clock_trees.tcl
-	LAYOUT_SHELL="$(LAYOUT)" scripts/check_lane_hold_fault.sh $(ROUTE)/final.def $(FAULTS)
-	python3 tests/cases/outline_faults.py $(ROUTE)/final.def $(FAULTS)/outline.def
+	LAYOUT_SHELL="$(LAYOUT)" scripts/check_lane_hold_fault.sh $(CHECK_ROUTE)/final.def $(FAULTS)
+	python3 tests/cases/outline_faults.py $(CHECK_ROUTE)/final.def $(FAULTS)/outline.def
 	scripts/expect_failure.sh $(FAULTS)/outline.log '^OUTLINE FAIL' \
 	    python3 scripts/check_outline.py --floorplan $(FLOORPLAN)/floorplan.def --final $(FAULTS)/outline.def --lef $(LEF_FILES)
 	scripts/expect_failure.sh $(FAULTS)/hold_buffer_open.log '^HOLD BUFFERS FAIL: 1 hold buffers' \
-	    env CHECK_CASE=tests/cases/hold_buffer_open.tcl INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl
+	    env CHECK_CASE=tests/cases/hold_buffer_open.tcl INPUT_DB=$(abspath $(CHECK_ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl
 	scripts/expect_failure.sh $(FAULTS)/hold_cells_over_goal.log '^HOLD BUFFERS FAIL: .* more than the goal of 5500' \
-	    env CHECK_CASE=tests/cases/hold_cells_over_goal.tcl INPUT_DB=$(abspath $(ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl
-	python3 tests/cases/scan_chain_cut.py $(ROUTE)/final.v $(CTS)/scan_chains.csv $(FAULTS)/scan_cut.v
+	    env CHECK_CASE=tests/cases/hold_cells_over_goal.tcl INPUT_DB=$(abspath $(CHECK_ROUTE))/final.odb $(LAYOUT) scripts/count_hold_buffers.tcl
+	python3 tests/cases/scan_chain_cut.py $(CHECK_ROUTE)/final.v $(CTS)/scan_chains.csv $(FAULTS)/scan_cut.v
 	SIMULATOR="$(SCAN_SHIFT_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/scan_shift.log 'SCAN SHIFT FAIL: 1 of 16 chains' \
 	    scripts/check_scan_shift.sh $(FAULTS)/scan_cut.v $(CTS)/scan_chains.csv $(FAULTS)/scan_shift
-	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs.log 'RESET OUTPUTS FAIL: a control output' \
+	DESIGN_JSON=$(CHECK_DESIGN_JSON) SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs.log 'RESET OUTPUTS FAIL: a control output' \
 	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs +stop_phy_clk
-	SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs_no_reset.log \
+	DESIGN_JSON=$(CHECK_DESIGN_JSON) SIMULATOR="$(RESET_OUTPUTS_SIMULATE)" scripts/expect_failure.sh $(FAULTS)/reset_outputs_no_reset.log \
 	    'RESET OUTPUTS FAIL: 1 of 20 domains never saw their reset asserted: phy$$' \
 	    scripts/check_reset_outputs.sh $(FAULTS)/reset_outputs_no_reset +no_reset=phy_rst_n
 	scripts/expect_failure.sh $(FAULTS)/spare_kind_missing.log '^SPARES FAIL: .*command has 0 nand2, fewer than [0-9]+' \
 	    env CHECK_CASE=tests/cases/spare_kind_missing.tcl $(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl
 	scripts/expect_failure.sh $(FAULTS)/spare_beyond_bound.log '^SPARES FAIL: .*[a-z]+: [0-9]+ free-row registers beyond [0-9]+ um of a spare' \
 	    env CHECK_CASE=tests/cases/spare_beyond_bound.tcl $(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl
+	scripts/expect_failure.sh $(FAULTS)/reset_controls_release.log '^u_return_path\.core_running +core_rst_n +.*u_result_buffer ce_in we_in addr_in' \
+	    env NETLIST=$(abspath $(RESET_CONTROLS_RELEASED)) $(LAYOUT) scripts/check_reset_controls.tcl
+	@for register in $(RESET_CONTROLS_SAMPLERS); do \
+	    grep -Eq "^$$register(\[[0-9,]+\])? +core_rst_n " $(FAULTS)/reset_controls_release.log \
+	        || { echo "fault case: $$register is not in the table of $(FAULTS)/reset_controls_release.log"; exit 1; }; \
+	    done
 
 # Tables of the integration notes, from a routed design (TABLE_ROUTE), the
 # latency script and a sign-off report (SIGNOFF_DIR). RUN names the layout run, SIGNOFF_RUN the sign-off

@@ -169,11 +169,52 @@ foreach kind $kinds {
 }
 puts "(a<b: a found where b are needed, one a group plus the plan's count)"
 
+# Spares that a patch uses, by the patch's spare map (SPARE_MAP: a TSV whose
+# second column names the spare); every other spare must still be held
+set used_spares [dict create]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    if {![file readable $::env(SPARE_MAP)]} {
+        give_up "no spare map $::env(SPARE_MAP)"
+    }
+    set handle [open $::env(SPARE_MAP)]
+    set rows [lrange [split [string trim [read $handle]] "\n"] 1 end]
+    close $handle
+    foreach row $rows {
+        set name [lindex [split $row "\t"] 1]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $inst ni $spares} {
+            fail "the spare map names $name, which is no spare of the design"
+            continue
+        }
+        dict set used_spares $name [[$inst getMaster] getName]
+    }
+    if {![dict size $used_spares]} {
+        fail "the spare map $::env(SPARE_MAP) names no spare"
+    }
+}
+array set used {named 0 free 0}
+set used_examples {}
+
 # Holders: inputs tied, outputs open, dont_touch
 array set held {inputs 0 off_holder 0 outputs 0 driven 0 touchable 0 flops 0 flop_clocks 0 holder_faults 0 net_faults 0}
 set held_examples {}
 foreach inst $spares {
     lassign [spare_name_fields [$inst getName]] cluster group
+    if {[dict exists $used_spares [$inst getName]]} {
+        incr used(named)
+        set connected 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set connected 1
+            }
+        }
+        if {!$connected} {
+            incr used(free)
+            lappend used_examples "[$inst getName] named in the map drives nothing"
+        }
+        continue
+    }
     set register [spare_is_register $inst]
     if {$register} {
         incr held(flops)
@@ -268,15 +309,28 @@ puts [format "%-44s %7d %7d" "spare outputs open" [expr {$held(outputs) + $held(
 puts [format "%-44s %7d %7d" "gates and ties dont_touch" [expr {[llength $spares] - $held(flops)}] $held(touchable)]
 puts [format "%-44s %7d %7d" "flop clock pins on holder nets" $held(flops) [expr {$held(flops) - $held(flop_clocks)}]]
 puts [format "%-44s %7d %7d" "holders (TIELO, dont_touch, own net)" [llength $holders] $held(holder_faults)]
+if {[dict size $used_spares]} {
+    puts [format "%-44s %7d %7d" "spares used, as the patch's map names them" $used(named) $used(free)]
+    set by_master [dict create]
+    dict for {name master} $used_spares {
+        dict lappend by_master $master $name
+    }
+    dict for {master names} $by_master {
+        puts [format "  %-22s %3d  %s" $master [llength $names] [join [lsort $names] { }]]
+    }
+}
 puts [format "%-44s %7d %7d" "holder nets (one driver, own group's pins)" [llength $holder_nets] $held(net_faults)]
 foreach example [lrange $held_examples 0 9] {
     puts "held: $example"
 }
+if {$used(free)} {
+    fail "$used(free) spares named in the spare map are not connected ([join [lrange $used_examples 0 2] {, }])"
+}
 if {$held(off_holder)} {
-    fail "$held(off_holder) spare inputs off their group's holder nets"
+    fail "$held(off_holder) spare inputs off their group's holder nets, on spares that no spare map names"
 }
 if {$held(driven)} {
-    fail "$held(driven) spare outputs connected"
+    fail "$held(driven) spare outputs connected on spares that no spare map names"
 }
 if {$held(touchable)} {
     fail "$held(touchable) spare gates or ties not dont_touch"

@@ -26,6 +26,16 @@ so the change is seen only in that case. The patch adds no register and
 changes the inputs of ``res_valid[0]`` and ``res_valid[1]``, both on
 ``phy_clk``. The reset table of the specification (section "A reset of one
 domain alone"), the open item in the README and the review row are to be
-updated when the patch is folded into ``rtl/``. The testbench model does not
-judge results around a core reset, so the bench passes with or without the
-patch.
+updated when the patch is folded into ``rtl/``.
+
+``bench.patch`` brings the testbench to the fix, for ``patch -p1`` on the
+same copy of ``tb/`` and ``model/`` after ``s3.patch``. The launch checker
+fails a burst that stops after its first beats, or shows beats after a
+launch edge without them, unless a ``phy_clk`` reset may have cut it. After
+a core reset alone the model keeps ``result_late`` and ``late_results`` and
+adds one for each result read in flight that never launched.
+``test=resets_minimum`` also drops ``core_rst_n`` 0.3 to 4.8 ns before the
+launch edge of a read of a known vector, in 300 ps steps, and reads the
+status before the recovery clears it. On release 1.4's RTL the bench fails
+in ``test=resets_alone`` and ``test=resets_minimum`` with a cut burst, and
+with ``s3.patch`` it passes.

@@ -25,8 +25,9 @@ from the second stage, the one that already times the release, and the
 first stage is the raw reset's only asynchronous sampler, as in any
 two-flop synchronizer.
 
-``s9.patch`` holds the change, for ``patch -p1`` on a copy of ``rtl/``,
-``model/`` and ``tb/``, after ``eco/s3/s3.patch``:
+``s9.patch`` holds the RTL change and ``bench.patch`` the bench's cases of
+the new timing, both for ``patch -p1`` on a copy of ``rtl/``, ``model/`` and
+``tb/`` after ``eco/s3``'s patches (``eco/release15.mk`` applies them):
 
 * ``rtl/reset_sync.sv``: a parameter ``SYNC_ASSERT``. When set, the two
   stages shift ``rst_async_n | test_mode`` on ``clk`` and have no clear.
@@ -34,13 +35,23 @@ two-flop synchronizer.
   lane synchronizers keep the asynchronous assertion, because their clocks
   can stop and their partners watch their in-reset indications.
 
+``bench.patch`` follows ``eco/s3/bench.patch`` and widens its sweep of core
+resets before a result launch to 7.5 ns. A read that launches within one
+core cycle and two ``phy_clk`` cycles of the fall must be answered whole,
+because the in-reset indication leaves the core only after two core edges.
+A read that launches a ``phy_clk`` cycle after the indication's bound (three
+core cycles and 3.15 ns) must be late. With release 1.4's synchronizer the
+flush comes two core cycles earlier, and the reads at 2.7 to 3.3 ns are late.
+
 What it moves
 -------------
 
-* The core takes a core reset two core edges after ``core_rst_n`` falls: the
-  first stage samples the low level at edge E1, the second at E2, and the
-  core's registers take the reset at E3. In release 1.4 they took it at E1.
-  At 833 ps this delays the reset by 1.67 ns, 2.5 ns at most from the pin.
+* The core takes a core reset two core edges later than before: the first
+  stage samples the low level at edge E1, the second at E2, and the core's
+  registers take the reset at E3. In release 1.4 they took it at E1. At
+  833 ps that is 1.67 to 3.38 ns after the pin, counting one more edge for a
+  first stage that resolves late and the flop's setup window (specification,
+  section "Core reset timing").
 * The core reset needs the core clock. A core reset with the core clock
   stopped does nothing until the clock runs; the interface contract already
   requires the clock to run for the whole reset.
@@ -51,12 +62,28 @@ What it moves
   the core's two stages and every crossing of the in-reset indication many
   times over.
 * In test mode both stages fill with ones and ``core_reset_n`` is held high
-  by ``test_mode`` as before.
+  by ``test_mode`` as before. When ``test_mode`` falls with ``core_rst_n``
+  already low, release 1.4 cleared the stages at once, while release 1.5
+  lets the core run for two more core edges from the state that scan left
+  before it takes the reset at the third. Nothing that survives a reset is
+  at stake, since scan shift has already written the macros' contents at
+  random, and the interface contract asks for a core reset after test mode.
 
 In the routed database of release 1.4 the change is the same two flops
 rewired: the first stage's data pin moves from its tie cell to the net that
 drove both clears (``core_rst_n`` or ``test_mode``), and both clears move to
 the tie cell that holds their set pins. No cell is added. The layout stage
 makes that edit from ``eco/s9/netlist_edit.tcl`` before the cone search,
-because the cone copy changes data inputs only, and the equivalence proofs of
-the stage show the result equal to the patched RTL.
+because the cone copy changes data inputs only. The edit stops unless both
+flops are flops with clear and set sharing one clear net and one tie net.
+The sign-off checks ``equiv`` (against the patched RTL synthesized again) and
+``rtl`` (against the patched RTL) show the result equal to release 1.5's
+function; the patch search itself reads the two flops as the plain flops of
+the patched netlist (``scripts/search_plain_flops.py``), since it pairs
+registers by name and kind.
+
+``make check_reset_controls`` fails on a register other than a
+synchronizer's first stage that samples an asynchronously asserting reset
+and reaches a macro's controls, its gate enable or state that the reset
+keeps within a cycle. It names 97 such registers on release 1.4's netlist,
+all behind the core reset, and none on release 1.5's.
