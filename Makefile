@@ -232,20 +232,21 @@ $(VIEWS)/$(DESIGN)_pin_order.csv: $(FLOORPLAN)/floorplan.odb
 	@mkdir -p $(VIEWS)
 	cp $(FLOORPLAN)/pin_order.csv $@
 
-# Picture of the routed layout
+# Picture of the released routed layout, release 1.5's
+PICTURE_ROUTE ?= build/$(DESIGN)_r15/route
 layout_picture: doc/layout.png
 
-doc/layout.png: $(ROUTE)/final.def flow/picture.tcl
-	@PICTURE_DEF=$(abspath $(ROUTE))/final.def PICTURE_FILE=$(abspath $(ROUTE))/final_full.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl > $(ROUTE)/picture.log 2>&1 || { tail -10 $(ROUTE)/picture.log; exit 1; }
-	convert $(ROUTE)/final_full.png -resize 900x -colors 64 $@
+doc/layout.png: $(PICTURE_ROUTE)/final.def flow/picture.tcl
+	@PICTURE_DEF=$(abspath $(PICTURE_ROUTE))/final.def PICTURE_FILE=$(abspath $(PICTURE_ROUTE))/final_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(PICTURE_ROUTE)/picture.log 2>&1 || { tail -10 $(PICTURE_ROUTE)/picture.log; exit 1; }
+	convert $(PICTURE_ROUTE)/final_full.png -resize 900x -colors 64 $@
 
-# Picture of the spare cells of the routed layout
+# Picture of the spare cells of the released routed layout
 spare_picture: doc/spares.png
 
-doc/spares.png: $(ROUTE)/final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py $(ROUTE)/final.def $(ROUTE)/spares.svg $(LEF_FILES)
-	convert $(ROUTE)/spares.svg -resize 1000x -colors 64 $@
+doc/spares.png: $(PICTURE_ROUTE)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(PICTURE_ROUTE)/final.def $(PICTURE_ROUTE)/spares.svg $(LEF_FILES)
+	convert $(PICTURE_ROUTE)/spares.svg -resize 1000x -colors 64 $@
 
 # Picture of the placed layout
 picture: doc/layout_placed.png

@@ -173,7 +173,15 @@ R15_CHECK_VARS = CHECK_ROUTE=$(R15_ROUTE) CHECKS=$(R15_CHECKS) CHECK_DESIGN_JSON
     RESET_CONTROLS_NETLIST=$(R15_ROUTE)/final.v CHECK_SPARE_MAP=$(abspath $(R15_ROUTE))/report/spare_map.tsv
 .PHONY: r15_check_faults
 r15_checks: $(R15_ROUTE)/final.def $(R15)/design.json
-	$(MAKE) -k checks $(R15_CHECK_VARS)
+	@status=0; $(MAKE) -k checks $(R15_CHECK_VARS) || status=1; \
+	    $(MAKE) r15_wire_diff || status=1; exit $$status
+
+# Nets whose wires differ from release 1.4's: the patch's, and no clock net
+.PHONY: r15_wire_diff
+r15_wire_diff: $(R15_ROUTE)/final.def
+	@mkdir -p $(R15_CHECKS)
+	@python3 scripts/def_wire_diff.py $(ROUTE)/final.def $(R15_ROUTE)/final.def > $(R15_CHECKS)/wire_diff.log; status=$$?; \
+	    head -1 $(R15_CHECKS)/wire_diff.log; tail -1 $(R15_CHECKS)/wire_diff.log; exit $$status
 
 # The checks' fault cases on release 1.5's design, and those of the stage's
 # start: release 1.4's DEF with one cell moved stops it

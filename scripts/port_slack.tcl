@@ -35,3 +35,24 @@ foreach scene {func_ss func_ff} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
+
+# The launch registers' data pins, which the patch of release 1.5 rewired
+set registers [get_cells -quiet {u_return_path.res_valid*}]
+set data [get_pins -quiet -of_objects $registers -filter "direction == input && name == D"]
+if {[llength $data] != [llength $ports]} {
+    puts "PORT SLACK FAIL: [llength $data] data pins of the launch registers for [llength $ports] ports"
+    exit 1
+}
+puts ""
+puts "Launch register data pins ([llength $data]), func"
+foreach scene {func_ss func_ff} {
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -path_delay $side -scenes $scene -to $data -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            puts "PORT SLACK FAIL: no $side path to the launch registers in $scene"
+            exit 1
+        }
+        puts [format "%-8s %-6s %10.1f  %s to %s" $scene $side [expr {[get_property $path slack] * 1.0}] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
