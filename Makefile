@@ -298,7 +298,8 @@ signoff: run_named r15_gds r15_views
 	    mkdir -p build/signoff; \
 	    signoff run signoff/$(DESIGN)_r15.toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN)_r15.log 2>&1 || status=1; \
 	    tail -n 3 build/signoff/$(DESIGN)_r15.log; \
-	    $(MAKE) integration_tables TABLE_ROUTE=$(R15_ROUTE) SIGNOFF_DIR=build/signoff/$(DESIGN)_r15 || status=1; \
+	    $(MAKE) integration_tables TABLE_ROUTE=$(R15_ROUTE) SIGNOFF_DIR=build/signoff/$(DESIGN)_r15 \
+	        TABLE_DESIGN_JSON=$(R15)/design.json || status=1; \
 	    exit $$status
 
 signoff_r14: run_named gds views
@@ -496,9 +497,10 @@ table_spares: run_named $(TABLE_ROUTE)/final.def
 	    $(LAYOUT) scripts/spare_map.tcl > $(TABLE_WORK)/spares.log 2>&1; status=$$?; \
 	    grep -E '^(patch|SPARE MAP)' $(TABLE_WORK)/spares.log || tail -5 $(TABLE_WORK)/spares.log; exit $$status
 
+TABLE_DESIGN_JSON ?= design.json
 table_latency: run_named
 	@mkdir -p $(TABLE_WORK) $(TABLES)
-	@tests/latency/run.sh > $(TABLE_WORK)/latency.log 2>&1 || { tail -5 $(TABLE_WORK)/latency.log; exit 1; }
+	@DESIGN_JSON=$(TABLE_DESIGN_JSON) tests/latency/run.sh > $(TABLE_WORK)/latency.log 2>&1 || { tail -5 $(TABLE_WORK)/latency.log; exit 1; }
 	@tclsh scripts/latency_table.tcl $(RUN) $(TABLE_WORK)/latency.log $(TABLES)/latency.rst
 
 table_power: run_named

@@ -191,3 +191,10 @@ r15_check_faults: $(R15_ROUTE)/final.def $(R15)/design.json
 	python3 tests/cases/def_move_cell.py $(ROUTE)/final.def $(R15_CHECKS)/faults/base_moved.def
 	scripts/expect_failure.sh $(R15_CHECKS)/faults/base_moved.log '^FINGERPRINT FAIL' \
 	    python3 scripts/def_fingerprint.py check $(R15_CHECKS)/faults/base_moved.def $(R15_BASE_FINGERPRINT)
+	python3 tests/cases/def_clock_reroute.py $(R15_ROUTE)/final.def $(R15_CHECKS)/faults/clock_reroute.def
+	scripts/expect_failure.sh $(R15_CHECKS)/faults/clock_reroute.log '^WIRE DIFF FAIL: clock nets rerouted' \
+	    python3 scripts/def_wire_diff.py $(ROUTE)/final.def $(R15_CHECKS)/faults/clock_reroute.def
+	head -n -1 $(R15_ROUTE)/report/spare_map.tsv > $(R15_CHECKS)/faults/spare_map_short.tsv
+	scripts/expect_failure.sh $(R15_CHECKS)/faults/spare_unnamed.log '^SPARES FAIL: .*on spares that no spare map names' \
+	    env INPUT_DB=$(abspath $(R15_ROUTE))/final.odb CONGESTION_REPORT=$(abspath $(ROUTE))/congestion.rpt \
+	    SPARE_MAP=$(abspath $(R15_CHECKS))/faults/spare_map_short.tsv $(LAYOUT) scripts/check_spares.tcl

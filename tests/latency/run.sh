@@ -24,9 +24,10 @@ mkdir -p $obj
 # Sources and clock periods from the design description
 settings=$(python3 - 2>&1 <<'PYTHON'
 import json
+import os
 import sys
 
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN_JSON") or "design.json"))
 clocks = {clock.get("port"): clock for clock in design.get("clocks", [])}
 
 def period_ps(port):
@@ -62,8 +63,7 @@ verilator --binary --timing -Wno-fatal -j 3 --top-module latency_probe -Mdir $ob
 # lane cycles, through every phase in 833 lane cycles. The measured bursts end
 # on lane cycles of the bench's choosing, so the start phases are spread over
 # a whole core period to keep them off any one part of it. Note that the
-# testbench starts core_clk at a seed-dependent offset below 1 ns and toggles
-# it on whole picoseconds (834 ps for 833).
+# testbench starts core_clk at a seed-dependent offset below 1 ns.
 echo "core_clk $core_ps ps, lanes $lane_ps ps, $phases start phases over one core period"
 worst=0
 for ((i = 0; i < phases; i++)); do
