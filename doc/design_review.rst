@@ -546,11 +546,16 @@ derivation of the documents' times at the grade.
        which passes because the model does not judge results around a core
        reset).
      - moderate
-     - Not fixed in release 1.3. The fix is to finish a started burst from
-       its entry (the second cycle's valid follows the start, not
-       ``head_valid``), or to count a cut burst as late and say so in the
-       interface. Listed as open in the README.
-     - none: open
+     - Not fixed in releases 1.3 and 1.4. Fixed in release 1.5 in metal
+       (``eco/s3``, eight spare gates): both valid bits of a burst's second
+       cycle follow the start (``burst_late``) instead of ``head_valid``, so
+       a started burst finishes from its entry, which the read pointer keeps
+       to the end of that cycle. A read launched after the ``phy_clk`` side
+       sees the reset is late as before.
+     - a bench case with a core reset whose flush reaches the ``phy_clk``
+       side between the two cycles of a result burst, judged on
+       ``res_valid`` and the data: it fails on release 1.4's RTL (11 then
+       00, no late count) and passes on release 1.5's; run ``RUN-TBD``
    * - S4
      - The first G3 fix let the return path take a result read at the first
        core edge in reset, where every other core register takes the reset.
@@ -639,13 +644,20 @@ of every macro pin on release 1.3's routed database.
        the return FIFO's write pointer, which takes a read at E1 with the
        raw reset in its enable, then reaches the same pins through its full
        flag at 177.7 ps, and the weight, instruction and operand macros have
-       single samplers of the raw reset of the same kind. The planned fix
-       gives every register that reaches a macro control within a cycle a
-       synchronized reset, with a reset-control check that fails on a
-       single sampler. The rate rests on the scan flop's resolution time
-       constant at SS, not characterized.
+       single samplers of the raw reset of the same kind. The rate rests on
+       the scan flop's resolution time constant at SS, not characterized.
+       Fixed in release 1.5 (``eco/s9``): ``u_core_reset_sync`` asserts on
+       ``core_clk`` (``SYNC_ASSERT``), so its first stage is the only
+       register that samples the raw reset and every core register and
+       macro pin sees a timed path from the second stage. The core takes
+       the reset two core cycles later. In metal the synchronizer's two
+       flops are rewired and no cell is added.
      - the specification's slack table (``scripts/reset_copy_slack.tcl`` on
-       release 1.3's routed database); none for the fix
+       release 1.3's routed database) for the fault; for the fix, the reset
+       check extended so that the raw core reset may reach a register only
+       at the data pin of ``u_core_reset_sync``'s first stage, with
+       asynchronous clear-to-output arcs counted as paths, which fails on
+       release 1.4's netlist and passes on release 1.5's; run ``RUN-TBD``
    * - S10
      - The reset output bench passed with any one reset input held
        inactive: it read only ``res_valid`` and ``scan_out``, and a domain
@@ -657,3 +669,107 @@ of every macro pin on release 1.3's routed database.
        from the release on.
      - ``make check_faults``: ``+no_reset=phy_rst_n`` fails naming the
        ``phy`` domain
+
+Release 1.5: the fixes of S3 and S9 in metal
+--------------------------------------------
+
+Release 1.5 makes the fixes of rows S3 and S9 in metal and vias on release
+1.4's routed database, with the patches of ``eco/s3`` and ``eco/s9`` applied
+by make to a copy of the RTL (specification, sections "Core reset timing"
+and "Spares used by release 1.5"). Rows S11 to S14 are cases that a
+reading of the plan found. Rows S15 and S16 come from the plan's review,
+which also found the netlist edit not yet written (now the edit of row S12)
+and no check that told release 1.4's netlist from release 1.5's (now the
+reset check of row S9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S11
+     - The checks of release 1.5 read the design description and sign-off
+       configuration of release 1.4, which name ``rtl/`` and release 1.4's
+       database, unless release 1.5 has its own. The bench, the equivalence
+       proof and the timing of a 1.5 run then check 1.4's sources and pass
+       without either fix.
+     - serious
+     - Release 1.5 has its own design description, naming the patched copy
+       of the RTL and the ECO's database, and its own sign-off
+       configuration with the same limits, a ``[frozen]`` table and its own
+       targets. CI runs the checks of both releases.
+     - the S3 bench case fails under release 1.4's configuration and passes
+       under release 1.5's; run ``RUN-TBD``
+   * - S12
+     - The layout stage's cone copy rebuilds the logic in front of changed
+       data pins and cannot move a clear pin. S9 moves the clears of
+       ``u_core_reset_sync``'s two flops, so the cone copy alone leaves both
+       clears on the raw reset: the database keeps release 1.4's
+       asynchronous assertion while the patched RTL has none.
+     - serious
+     - A committed netlist edit of the two flops, made before the cone
+       search: the first stage's data pin moves from its tie cell to the
+       net that drove both clears, and both clears move to the tie cell
+       that holds their set pins. No cell is added.
+     - the equivalence proofs of the stage against the patched RTL, which
+       fail on a database without the edit; run ``RUN-TBD``
+   * - S13
+     - One ``reset_sync`` module serves all 20 domains. A change of the
+       module for the core would also make the ``phy_clk`` and 18 lane
+       synchronizers assert on their clocks, and with ``phy_clk`` or a
+       strobe stopped their partners would no longer see them in reset. A
+       bench run with every clock running shows no difference.
+     - moderate
+     - The parameter ``SYNC_ASSERT``, off by default, is set on
+       ``u_core_reset_sync`` alone, and the other 19 instances keep the
+       asynchronous assertion.
+     - ``make check_faults``: the reset output bench with ``+stop_phy_clk``
+       still fails as in release 1.4 (the ``phy`` domain sees its reset,
+       and a control output is unknown); on a copy whose ``phy_clk``
+       synchronizer asserts on its clock, ``phy`` never sees its reset, the
+       core's control nets go unknown with it, and the fault case fails
+       because the message changes
+   * - S14
+     - The ECO stage starts from release 1.4's routed database as make
+       rebuilds it from the frozen RTL and scripts, and nothing compares
+       that rebuild with the released database. A tool or script change
+       that moves a single cell would put the metal fix on a base that
+       differs from the masks.
+     - serious
+     - A committed fingerprint of release 1.4's routed DEF: every
+       instance with its master, place and orientation, fill included. The
+       stage stops unless the rebuilt start matches it.
+     - a start with one instance moved stops the stage; run ``RUN-TBD``
+   * - S15
+     - Leaving test mode with ``core_rst_n`` already low: scan shift fills
+       both stages of the core synchronizer with ones, and when
+       ``test_mode`` falls release 1.4 cleared them at once, while release
+       1.5 keeps ``core_reset_n`` high for two more core edges, so the core
+       runs at E1 and E2 from the state that scan left and takes the reset
+       at E3.
+     - minor
+     - Accepted and stated in the plan and the interface contract: scan
+       shift has already written the macros at random, nothing that
+       survives a reset is at stake, and the core takes the reset at E3.
+     - a simulation of both synchronizer forms through the fall of
+       ``test_mode`` with the reset held low (``core_reset_n`` 0, 0, 0 in
+       release 1.4 and 1, 1, 0 in release 1.5 at the fall and the first two
+       edges)
+   * - S16
+     - The plan gave the core reset as acting "2.5 ns at most from the
+       pin", which leaves out a first stage that resolves one edge late and
+       the flop's setup window, and named no document to update; the
+       specification's minimum reset table and the interface's reset
+       outcomes still gave release 1.4's times.
+     - minor
+     - The plan and the documents give 1.67 to 3.38 ns to the core's
+       registers and 2.08 to 5.70 ns to the ``phy_clk`` side's view
+       (specification, section "Core reset timing"), and the minimum reset
+       table takes the new rows.
+     - the specification's derivation; 64 ns still covers the longest need
+       (10.1 ns)
+

@@ -132,11 +132,18 @@ reset           edge     minimum   while it is low
 
 A reset runs as follows.
 
-#. The reset falls. The reset synchronizers of its domains assert at once,
-   and no port behind them takes a transfer until the block has left reset.
+#. The reset falls. The reset synchronizers of the ``phy_clk`` and lane
+   domains assert at once. The core's synchronizer asserts on ``core_clk``,
+   so the core takes its reset at the third ``core_clk`` edge, 1.67 to
+   3.38 ns after the pin, and the ``phy_clk`` side sees it 2.08 to 5.70 ns
+   after the pin. No port behind a synchronizer takes a transfer from then
+   until the block has left reset.
 #. It stays low for at least its minimum length, with its clock running. The
    lane clocks must give their edges in this time, because a lane buffer
    clears its write pointer on the third edge after the reset is asserted.
+   ``core_rst_n`` acts only on ``core_clk`` edges, so at power-up it is held
+   low for 64 ns of running ``core_clk`` after the PLL has locked, and the
+   ``phy_clk`` side does not see the core in reset before then.
 #. The reset rises. Each domain's synchronizer releases it after two edges of
    that domain's own clock.
 #. After ``host_rst_n`` or ``dram_rst_n`` the PHY of that front gives at least
@@ -158,6 +165,17 @@ A reset runs as follows.
 A reset discards the bursts and descriptors that are in flight and those that
 follow until the REF. The interface document, section Resets, lists what
 each reset clears.
+
+Release 1.5 changes two things that the chip sees. The core takes its reset
+two ``core_clk`` cycles later than in release 1.4, and only while
+``core_clk`` runs, which the reset table already required. A result burst
+that a core reset meets is now finished in full or counted late, never cut.
+Both fixes are made in metal on release 1.4's database, so the pins, the
+pin order, the LEF abstract and the constraints stay as they are, and the
+timing models are written again from the fixed database. ``core_rst_n`` now
+ends at the data pin of a ``core_clk`` flop instead of two asynchronous
+clears, under the same one-cycle bound. It stays an asynchronous input, and
+the chip times nothing on it.
 
 What the host must do
 ---------------------
@@ -472,11 +490,15 @@ From release 1.4 the netlist, the database and the GDS carry 1,924 spare
 cells and 276 tie cells that hold their inputs, for fixes in metal and vias
 alone (specification, section "Spare cells"). They are named
 ``spare_<cluster>_<group>_<kind>_<n>``, the holders
-``spare_<cluster>_<group>_hold_<k>`` on nets ``..._low``. Every spare input
-is tied low and every output is open, so they drive no net of the design,
-take no clock and sit in no scan chain. They count in the placed cells, the
-area and the leakage (3.9 uW at the slow corner); they add no arc, load or
-pin to the timing models and the LEF abstract. A chip-level check that looks
+``spare_<cluster>_<group>_hold_<k>`` on nets ``..._low``. Every unused spare
+input is tied low and every unused output is open, so an unused spare drives
+no net of the design, takes no clock and sits in no scan chain. Release 1.5
+uses a few of them for the fix of review row S3. A used spare keeps its
+``spare_*`` name and drives a net of the design, and the patch's map names
+every one (see the spare map of release 1.5). The spares count in the
+placed cells, the area and the leakage (3.9 uW at the slow corner), and the
+unused ones add no arc, load or pin to the timing models and the LEF
+abstract. A chip-level check that looks
 for unloaded outputs or tied inputs sees them under these names. The
 database keeps the gates, ties and holders dont_touch; a tool that reads the
 netlist alone should keep instances named ``spare_*``.

@@ -146,7 +146,7 @@ Ports
      - 1
      - async
      - west
-     - reset of the core domain
+     - reset of the core domain, taken on ``core_clk`` (see Resets)
    * - ``scan_clk``
      - in
      - 1
@@ -584,7 +584,8 @@ What a reset of one domain alone does:
   return to their reset values; the memories keep their contents. Lane words
   and descriptors that arrive during the reset are discarded. On release the
   router drops bursts and descriptors until the next REF with both fronts
-  idle. Result reads due during the reset are late.
+  idle. Result reads due during the reset are late, and a result burst is
+  never cut (see below).
 * ``phy_rst_n``: the open-row table, MR3 state, scheduled reads, the window
   map copy (back to its reset value until the next copy from the core) and
   ``late_results`` are reset. Commands are ignored while it is low, so bursts
@@ -597,6 +598,31 @@ What a reset of one domain alone does:
 In every case no burst is paired with a command other than its own. The
 bursts and descriptors in flight when a reset starts, and those until the
 next REF, are lost and counted where listed above.
+
+**When a core reset acts.** The core takes ``core_rst_n`` at the third
+``core_clk`` edge after it falls, 1.67 to 3.38 ns after the pin. The
+``phy_clk`` side treats the core as in reset after a ``phy_clk`` edge F that
+comes 2.08 to 5.70 ns after the pin. Release 1.4 took the reset at the first
+core edge, within 1.67 ns, with F 1.25 to 3.98 ns after the pin. Until the
+core takes the reset it runs as usual, so a write into a memory that
+completes in that time stands. Only ``core_clk`` edges move the reset: with
+``core_clk`` stopped, ``core_rst_n`` resets nothing and the ``phy_clk`` side
+does not see the core in reset until the clock runs. The 64 ns minimum
+counts with ``core_clk`` running. After scan, a core reset held low while
+``test_mode`` falls takes effect at the third core edge after the fall, and
+the core runs from the state that scan left until then.
+
+**Result reads around a core reset.** Every result read is either answered
+in full or late. A read whose launch edge comes after F drives no
+``res_valid``, sets ``result_late`` and counts in ``late_results``, which a
+core reset does not clear. A burst that started at or before F finishes with
+both (or all three) cycles valid and the read's data. Counted from the fall
+of ``core_rst_n`` at the pin, a read whose launch edge is at most 2.08 ns
+later is answered, one more than 5.70 ns later is late, and for one in
+between the order is free. In release 1.4 a burst that started at F itself
+was cut, with ``res_valid`` 11 and then 00 and no late count. Status reads
+do not depend on the core and are answered from the ``phy_clk`` copy as
+usual.
 
 Requests that meet
 ------------------

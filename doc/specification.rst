@@ -173,9 +173,14 @@ There are four reset inputs, each active low and asserted asynchronously.
 ``core_rst_n`` covers the core domain, ``phy_rst_n`` the ``phy_clk`` domain,
 ``host_rst_n`` the nine host lane domains and ``dram_rst_n`` the nine DRAM
 lane domains. Each of the 20 functional domains has its own ``reset_sync``,
-which asserts at once and releases after two edges of its clock. Every
-register behind it is reset synchronously from its output, because the ASAP7
-scan flops have no asynchronous reset. Synchronizer flops have no reset, so
+which releases after two edges of its clock. The phy and lane synchronizers
+assert at once, because their clocks can stop and a partner domain watches
+their in-reset indications. From release 1.5 the core's synchronizer asserts
+on ``core_clk`` too, so the reset passes its two stages in both directions
+and the core takes it at the third core edge (sections "Core reset timing"
+and "Reset copies at the first edge in reset"). Every register behind a
+synchronizer is reset synchronously from its output, because the ASAP7 scan
+flops have no asynchronous reset. Synchronizer flops have no reset, so
 that a side leaving reset sees its partner's true pointer at once. FIFO
 entries and wide data pipelines have no reset either, and the valid bits that
 guard them do.
@@ -227,17 +232,19 @@ section Resets. Inside the block it works as follows.
      - lost
    * - ``core_rst_n``
      - sequencer, registers, counters, accumulators, router queues, aligner
-       queues and every valid bit of the core pipelines. The SRAMs keep their
-       contents. ``result_late`` and ``late_results`` live on the ``phy_clk``
-       side and are not cleared.
+       queues and every valid bit of the core pipelines, from the third core
+       edge after the reset reaches ``u_core_reset_sync``. The SRAMs keep
+       their contents. ``result_late`` and ``late_results`` live on the
+       ``phy_clk`` side and are not cleared.
      - The phy side of the descriptor and result-read FIFOs sees the core in
        reset and holds not ready, so new descriptors and result reads are
-       dropped. The launch stage holds the return FIFO's read pointer at 0.
-       The lane writers carry on, and the core flushes their buffers on
-       release.
+       dropped. The launch stage finishes a burst that has started and
+       then holds the return FIFO's read pointer at 0. The lane writers
+       carry on, and the core flushes their buffers on release.
      - every lane word and descriptor that arrives during the reset, every
-       burst in the core pipelines, and every result read due before the
-       return path runs again (these are late)
+       burst in the core pipelines, and every result read whose launch edge
+       comes after the phy side sees the reset and before the return path
+       runs again (these are late)
    * - ``phy_rst_n``
      - open-row table, MR3 state, pending result reads, launch schedule,
        launch stage, the applied window map and RL (back to their reset
@@ -265,6 +272,67 @@ that is no clear command.
 In every case, no burst is paired with a command other than its own.
 Everything dropped is counted in the status words.
 
+Core reset timing
+~~~~~~~~~~~~~~~~~
+
+The core reset reaches ``u_core_reset_sync`` within one core cycle of
+distribution (section "Crossing constraints"). From release 1.5 the first
+stage samples the low level at the next core edge E1, the second stage at E2,
+and ``core_reset_n`` falls just after E2. Every core register takes the
+reset at E3, and the in-reset indication leaves for the ``phy_clk`` side at
+E2. A reset that changes inside the first stage's setup window at E1 is
+resolved as in derivation (a), so E1 comes at most one core cycle and
+0.05 ns after the reset arrives. Release 1.4 cleared both stages at once,
+so the core took the reset at the first core edge and the indication left
+with the reset itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the fall of ``core_rst_n`` at the pin
+     - release 1.4
+     - release 1.5
+   * - core registers take the reset
+     - first core edge, at most two core cycles, 1.67 ns
+     - third core edge, 1.67 ns to four core cycles and 0.05 ns, 3.38 ns
+   * - ``core_reset_n`` falls
+     - with the reset, at most 0.83 ns
+     - just after E2, 0.83 ns to three core cycles and 0.05 ns, 2.55 ns
+   * - the phy side sees the core in reset (the edge F after which
+       ``u_return_path.core_rst_n_synced`` is low)
+     - 1.25 to 3.98 ns
+     - 2.08 to 5.70 ns
+
+The latest F adds the 0.6 ns bound of an in-reset indication and the
+``phy_clk`` bound of derivation (a), 2.55 ns, to the fall of
+``core_reset_n``. The earliest F has no distribution, E1 at the pin and one
+``phy_clk`` cycle through the phy synchronizer: 1.25 ns, plus one core cycle
+to E2 in release 1.5. Only ``core_clk`` edges move the reset, so a core reset
+asserted with ``core_clk`` stopped does nothing, on either side, until the
+clock runs. The interface requires ``core_clk`` to run while ``core_rst_n``
+is low.
+
+Between the pin and E3 the core runs as usual. A lane word, descriptor or
+result read taken in those cycles is handled like any other, and a macro
+write that completes in them stands. The macros keep it over the reset.
+
+**Result reads around a core reset.** At the edge after F the return path
+flushes the return FIFO's head and clears its read pointer. A result read
+whose launch edge comes after F finds no head, so it is late: no
+``res_valid``, ``result_late`` set and a count in ``late_results``. A burst
+that started at or before F finishes from its entry. From release 1.5 the
+second cycle of a burst takes its valid bits from the start (``burst_late``)
+and not from ``head_valid`` (review row S3). The read pointer moves only at
+the edge that ends the burst's second cycle, even under the flush, and the
+core side writes no entry that the read side still holds, so the entry still
+carries the burst's data. The third cycle of a burst that started in slot 1
+comes from the carry register, as before. In release 1.4 a burst that
+started at F itself was cut: ``res_valid`` 11 then 00, and no late count.
+So, counted from the fall of ``core_rst_n`` at the pin, a read with its
+launch edge at most 2.08 ns later is answered as usual, one more than
+5.70 ns later is late, and one in between is either answered in full or late.
+In release 1.4 that window ran from 1.25 to 3.98 ns.
+
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -280,15 +348,16 @@ derivation (a) and the crossing bounds of section "Crossing constraints".
      - must finish while the reset is low
      - time
    * - ``core_rst_n``
-     - every core register is reset at the first core edge after the reset
-       distribution (one core cycle)
-     - two core cycles, 1.67 ns
+     - every core register is reset at the third core edge after the reset
+       distribution (section "Core reset timing")
+     - four core cycles and 0.05 ns, 3.38 ns
    * -
      - the core's in-reset indication is visible in ``phy_clk``
-     - one core cycle and 3.15 ns, 3.98 ns
+     - three core cycles and 3.20 ns, 5.70 ns
    * -
-     - a mirror request already in flight completes its round trip
-     - 5.05 ns and three core cycles, 7.55 ns
+     - a mirror request that the core sends at E2, the last edge before it
+       takes the reset, completes its round trip
+     - 5.10 ns and six core cycles, 10.10 ns
    * - ``phy_rst_n``
      - every ``phy_clk`` register is reset at the first edge after the reset
        distribution
@@ -317,7 +386,9 @@ derivation (a) and the crossing bounds of section "Crossing constraints".
 
 The longest need is about 10 ns. One figure is used for all four resets so
 that the host and the PHY have a single rule, and 64 ns is more than six
-times that need. Note that the lane resets rely on the strobe edges. Without
+times that need. The core rows grew in release 1.5, because the core takes
+the reset two core cycles later, and the core reset counts only while
+``core_clk`` runs. Note that the lane resets rely on the strobe edges. Without
 them the write pointer is cleared only by the third edge after the release,
 and the in-reset indication can fall in the core before that change arrives.
 The core would then read stale entries from pointer 0 and count an overrun.
@@ -930,17 +1001,34 @@ is read.
 Reset copies at the first edge in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core reset asserts between edges, and every register that takes it
-synchronously samples it at the first core edge in reset, E1. A register
-whose reset term changes inside its window at E1 can go metastable. Most
-core registers take the reset again at the next edge and nothing reads them
-in reset. The result macros keep their contents over a core reset (section
-"A reset of one domain alone"), and since release 1.3 their pins follow the
-registers below, each of which samples the reset at E1. Slack at SS and
-833 ps on release 1.3's routed database with sign-off's extraction
-(``scripts/reset_copy_slack.tcl``; the same set-up reads sign-off's worst
-setup slack, +31.81 ps); the macro columns give the worst of the four
-result macros, all at ``g_macro[3]``:
+From release 1.5 no core register samples an asynchronously asserting
+reset. ``u_core_reset_sync`` sets the ``reset_sync`` parameter
+``SYNC_ASSERT``: the raw reset, ORed with ``test_mode``, enters the first
+stage's data pin, neither stage has a clear, and ``core_reset_n`` changes
+only just after a core edge. The first stage is the raw reset's only
+sampler, as in any two-flop synchronizer, and it has a whole core cycle to
+resolve before the second stage takes it. Every register behind
+``core_reset_n`` sees a path from the second stage that is timed like any
+other ``core_clk`` path, and that path already timed the release.
+
+An asynchronous assertion gains nothing in a domain whose registers all
+reset synchronously, since they take the reset at an edge anyway. It is
+needed only where a partner domain must see the in-reset indication while
+the domain's clock is stopped. The core clock must run while ``core_rst_n``
+is low, so the core can do without it. The phy and lane synchronizers keep
+it, because their clocks can stop and their partners watch their in-reset
+indications. The cost is two core cycles before the core takes the reset and
+before the phy side sees it (section "Core reset timing").
+
+**The cause, in release 1.4.** The core's synchronizer cleared both stages
+as soon as ``core_rst_n`` fell, so ``core_reset_n`` fell between edges and
+every register that takes it sampled it at the first core edge in reset.
+Most take the reset again at the next edge and are not read in reset, but
+the result macros keep their contents, and since release 1.3 their pins
+follow the registers below. Slack at SS and 833 ps on release 1.3's routed
+database with sign-off's extraction (``scripts/reset_copy_slack.tcl``), the
+macro columns giving the worst of the four result macros, all at
+``g_macro[3]``:
 
 =========================================  =======  =============  ===========  =========  =========
 register                                   worst    worst end      gate enable  ``ce_in``  ``we_in``
@@ -953,43 +1041,106 @@ register                                   worst    worst end      gate enable  
 ``u_descriptor_fifo.read_leaving_reset``   239.9    router queues  none         none       none
 =========================================  =======  =============  ===========  =========  =========
 
-The first stage of a synchronizer on the same reset
-(``u_return_path.u_write_active_sync``) has 692.8 ps. Every path from the
-two copies and the read pointer to the result macros passes one net, the
-return path's "no read this cycle", which splits into the read term of
-``ce_in`` and of the gate enable on one branch and ``we_in``, the store term
-of ``ce_in`` and the address select on the other.
+A register that resolved within its slack gave every pin one value, and the
+macros did one whole operation at the next edge. One that resolved later
+could give ``we_in`` no read while ``ce_in``, the gate enable and the
+address still saw a read at the FIFO head, and the macros of that half then
+wrote the store register into the read's vector. That took a late
+resolution of 214.2 to 563.6 ps with a store waiting, at a rate set by the
+scan flop's resolution time constant at SS, which has not been
+characterized (review row S9). The weight, instruction and operand macros
+had single samplers of the same kind (the burst router, the DRAM front's
+word valid, the sequencer, the instruction buffer's write state, the MAC
+array's tokens), and the return FIFO's write pointer reached the result
+macros through its full flag. A fix at the result macros alone was
+therefore incomplete, and release 1.5 moves the assertion into the
+synchronizer instead.
 
-A register that resolves within its slack gives every pin one value, and the
-macros then do one whole operation at E2: nothing, a read whose data the
-return path does not take, or the waiting store written to its own vector,
-as with a reset one edge later. From E2 on the controls come from registers
-that had a whole cycle. A register that resolves later than its slack gives
-the pins different values. With a result read at the FIFO head and the copy
-resolving into reset, ``we_in`` can see no read while ``ce_in``, the gate
-enable and the address still see the read, and the macros of that half write
-the store register into the read's vector: a corrupted write. This takes a
-late resolution of 214.2 to 563.6 ps with a store waiting and of 388.1 to
-563.6 ps without one, depending on the copy and the macro. A late
-``store_full`` alone decides only whether the waiting store is written to
-its own vector.
+**The registered flush.** Release 1.3 gave the result-read FIFO a
+registered flush (``REGISTERED_FLUSH``, with its ``read_leaving_reset``)
+and the return path a registered copy of the core reset (``core_running``),
+so that an asserting reset could not move the result macros' controls or
+their gates' enables between edges (review row G3). With ``core_reset_n``
+now leaving a register on ``core_clk``, the G3 hazard is gone at its source.
+The two copies stay, since release 1.5 changes the RTL only by its two
+patches, and they now add one register behind a timed signal. The sequence
+is that of release 1.3, two core edges later. ``core_reset_n`` falls just
+after E2. At E3 the FIFO's read pointer flushes, both copies load, and every
+other core register takes the reset. A result read at the FIFO head can
+still make the macros read at E3, but the return path takes a read only
+outside reset, so no transfer is taken (review row S4), and a store waiting
+in the store register yields to that read and is cleared with the reset.
+From E4 on the macro pins come from registers in reset.
 
-So a macro write can be corrupted, at a rate set by the resolution time
-constant of the scan flop at SS, which has not been characterized. The fix
-is an RTL change of the macros' reset path, and it is not in release 1.4
-(review row S9). A first form, in which the two copies and the read FIFO's
-flush took the core reset through a two-flop synchronizer, was reviewed and
-found incomplete: with the copies gone, the return FIFO's write pointer,
-which takes a read at E1 with the raw reset in its enable, reaches the same
-pins through the FIFO's full flag at 177.7 ps; and the weight, instruction
-and operand macros have single samplers of the raw reset of the same kind
-(the burst router, the DRAM front's word valid, the sequencer, the
-instruction buffer's write state, the MAC array's tokens). The planned fix
-gives every register whose output reaches a macro's ``ce``, ``we``,
-address or gate enable within a cycle a reset that has passed a two-flop
-synchronizer, and extends ``make check_reset_controls`` to fail on a start
-register whose fan-in holds the core reset unless it is a synchronizer
-stage, shown failing on release 1.3's netlist.
+Other resets
+^^^^^^^^^^^^
+
+The phy and lane resets still fall between edges. For each reset the table
+gives the registers that sample it as it asserts, what survives it, and
+whether a late value of such a register can corrupt what survives. The
+core's row is that of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - samples the asserting reset
+     - survives
+     - late value
+   * - ``core_rst_n``
+     - ``u_core_reset_sync.release_stage[0]`` alone
+     - the 16 macros, every register without a reset (FIFO entries, data
+       pipelines, the store register), the ``phy_clk`` side
+     - cannot reach anything, because the first stage has a whole cycle to
+       resolve before the second stage takes it
+   * - ``phy_rst_n``
+     - every ``phy_clk`` register with a reset term, at the first edge:
+       in ``u_command_decoder`` ``edge_count``, ``write_cycle``,
+       ``mpr_enable``, ``mpr_page``, ``bank_open``, ``copy_fresh``,
+       ``window_map``, ``read_latency``, ``launch_offset``, ``launch_half``,
+       ``write_now``, ``read_scheduled_valid``, the pending pointers and
+       ``descriptor_dropped``; in ``u_return_path`` ``leaving_reset``, the
+       schedule pointers, ``clear_reference_valid``, ``result_late``,
+       ``late_results``, ``burst_active``, ``burst_pair``, ``res_valid``,
+       and through ``read_flush`` without a register ``read_pointer``,
+       ``read_pointer_gray`` and ``burst_late``; ``acknowledge``,
+       ``destination_update`` and ``destination_data`` of both mirrors.
+       Besides these, the first stages of ``u_write_pointer_reset_sync`` in
+       both FIFOs, ``u_phy_reset_to_core`` and both FIFOs'
+       ``u_write_reset_sync``.
+     - no macro. The registers without a reset (the ``cmd_`` capture
+       registers, ``bank_row``, ``pending_request``, the schedule entries,
+       ``clear_reference``, ``carry_pair``, the launch data) and the entries
+       of the descriptor and result-read FIFOs. The whole core, with its
+       macros and the return FIFO.
+     - cannot corrupt what survives
+   * - ``host_rst_n``, ``dram_rst_n``
+     - only synchronizer first stages: in each lane buffer
+       ``u_write_pointer_reset_sync`` on the lane clock and
+       ``u_lane_reset_sync`` on ``core_clk``. The write pointer and the
+       entries take ``write_active`` from the second stage.
+     - no macro. The lane buffer entries (not read again) and the whole
+       core side of the front.
+     - cannot reach anything
+
+A late ``phy_clk`` register is reset again at the next edge, and every path
+from it into the core passes a synchronizer or a FIFO entry, which the core
+reads only after its pointer has passed one. Three cases come close:
+
+* A late decoder register can let a FIFO take one more write at the second
+  ``phy_clk`` edge in reset, since the write side closes only at the third.
+  The in-reset indication leaves with the reset, at least one ``phy_clk``
+  cycle ahead of that write's pointer, so the core already holds its read
+  pointer at 0 and never reads the entry (section "Crossings").
+* ``read_flush`` switches the return FIFO's read pointer between holding and
+  loading the write pointer, several bits at once, so a late select can
+  leave a mix of the two for one cycle. The core side can see it before it
+  sees the phy side in reset and take a wrong free count, but the read side
+  discards every entry written before it leaves reset.
+* ``res_valid`` drives the pin, so the PHY may see it resolve late in the
+  cycle after the first ``phy_clk`` edge in reset. A phy reset clears the
+  launch stage and drops every scheduled read, so the host expects no data
+  in that cycle.
 
 Wrappers
 ~~~~~~~~
@@ -1012,10 +1163,11 @@ Every kit cell is behind a wrapper, so the rest of the RTL is portable.
    * - ``sync_cell #(WIDTH)``
      - ``clk``, ``d``, ``q``
      - two flops a bit, no reset
-   * - ``reset_sync``
+   * - ``reset_sync #(SYNC_ASSERT)``
      - ``clk``, ``rst_async_n``, ``test_mode``, ``rst_n``
-     - asserts at once, releases after two ``clk`` edges, held released in
-       ``test_mode``
+     - asserts at once, or after two ``clk`` edges with ``SYNC_ASSERT`` set
+       (``u_core_reset_sync`` only, from release 1.5), releases after two
+       ``clk`` edges, held released in ``test_mode``
    * - ``sram_256x64``
      - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``,
        ``rdata[63:0]``
@@ -1662,7 +1814,8 @@ derivations count from the register clock pins.
      - the destination copies no earlier than two ``phy_clk`` cycles after
        the request toggles
    * - reset inputs
-     - the four reset ports to their ``reset_sync`` cells
+     - the four reset ports to their ``reset_sync`` cells (for
+       ``core_rst_n`` the first stage's data pin from release 1.5)
      - one core cycle, 0.833 ns
      - keeps the reset distribution inside the times of the reset table
 
@@ -2108,6 +2261,38 @@ layout run ``spare-final``, so ``signoff/icefall_ndp.toml`` lists none. The
 project checks see them as the table of ``make check_spares`` shows, and the
 hold cell prediction of the tree stage leaves them out.
 
+Spares used by release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 makes the fixes of review rows S3 and S9 in metal and vias on
+release 1.4's routed database.
+
+===========  =============================================  ==========================================
+fix          cells                                          spares taken
+===========  =============================================  ==========================================
+S3           8 new gates on the inputs of                   8, from the return and command clusters;
+             ``u_return_path.res_valid[0]`` and             places and distances: see the spare map
+             ``res_valid[1]`` (NOR2 3, AO22 2, AO21 1,      of release 1.5
+             AOI22 1, INV 1)
+S9           none: the two flops of ``u_core_reset_sync``   none
+             are rewired
+hold repair  delay cells for paths that the patch            see the spare map of release 1.5
+             lengthens or shortens
+===========  =============================================  ==========================================
+
+In release 1.4's map S3's eight cells took groups 3 of the return cluster
+and 1 of the command cluster, 12.7 um from their registers at the most. The
+S9 change moves the first stage's data pin from its tie cell to the net that
+drove both clears (``core_rst_n`` or ``test_mode``), and both clears to the
+tie cell that holds their set pins. The spares left free after release 1.5,
+cluster by cluster and by kind: see the spare map of release 1.5.
+
+A spare that a patch uses keeps its instance name
+(``spare_<cluster>_<group>_<kind>_<n>``). Its inputs leave the group's
+holder and its output drives a net of the design, and the patch's map names
+it against the patch cell that it stands for. That map is the record of which
+spares are taken, and a later fix starts from the spares that no map names.
+
 Status of the figures
 ---------------------
 
@@ -2160,6 +2345,12 @@ release 1.2's netlist. The locked testbench passes on this RTL at 833 ps.
 Release 1.4 changes no RTL but a comment in ``rtl/lane_buffer.sv``; its
 netlist is release 1.3's synthesized netlist, and the spare cells are added
 by the layout (section "Spare cells").
+
+Release 1.5 changes no file in ``rtl/``. Its function is release 1.4's with
+the patches of ``eco/s3`` and ``eco/s9``, which make applies to a copy of
+the RTL, and its layout is release 1.4's routed database with those fixes
+made in metal (section "Spares used by release 1.5"). The reasons are
+review rows S3 and S9.
 
 The outline joins the targets at the freeze. Sign-off's goals bound the die
 to 66,560 um2 and the core to 64,319 um2, the 304.34 x 218.70 um die and
