@@ -555,7 +555,8 @@ derivation of the documents' times at the grade.
      - a bench case with a core reset whose flush reaches the ``phy_clk``
        side between the two cycles of a result burst, judged on
        ``res_valid`` and the data: it fails on release 1.4's RTL (11 then
-       00, no late count) and passes on release 1.5's; run ``RUN-TBD``
+       00, no late count) and passes on release 1.5's (``eco/s3/README.rst``);
+       run ``signoff-release15``
    * - S4
      - The first G3 fix let the return path take a result read at the first
        core edge in reset, where every other core register takes the reset.
@@ -657,7 +658,8 @@ of every macro pin on release 1.3's routed database.
        check extended so that the raw core reset may reach a register only
        at the data pin of ``u_core_reset_sync``'s first stage, with
        asynchronous clear-to-output arcs counted as paths, which fails on
-       release 1.4's netlist and passes on release 1.5's; run ``RUN-TBD``
+       release 1.4's netlist and passes on release 1.5's; run ``signoff-release15``
+       and ``make r15_check_faults``
    * - S10
      - The reset output bench passed with any one reset input held
        inactive: it read only ``res_valid`` and ``scan_out``, and a domain
@@ -702,8 +704,9 @@ reset check of row S9).
        of the RTL and the ECO's database, and its own sign-off
        configuration with the same limits, a ``[frozen]`` table and its own
        targets. CI runs the checks of both releases.
-     - the S3 bench case fails under release 1.4's configuration and passes
-       under release 1.5's; run ``RUN-TBD``
+     - the bench with the S3 cases fails on release 1.4's RTL and passes on
+       release 1.5's (``eco/s3/README.rst``); CI runs the function checks of
+       both configurations, and run ``signoff-release15`` used release 1.5's
    * - S12
      - The layout stage's cone copy rebuilds the logic in front of changed
        data pins and cannot move a clear pin. S9 moves the clears of
@@ -715,8 +718,10 @@ reset check of row S9).
        search: the first stage's data pin moves from its tie cell to the
        net that drove both clears, and both clears move to the tie cell
        that holds their set pins. No cell is added.
-     - the equivalence proofs of the stage against the patched RTL, which
-       fail on a database without the edit; run ``RUN-TBD``
+     - sign-off's ``equiv`` (against the patched RTL synthesized again) and
+       ``rtl`` (against the patched RTL) on release 1.5's routed netlist,
+       run ``signoff-release15``; the reset check fails on release 1.4's
+       netlist, whose clears are still on the raw reset
    * - S13
      - One ``reset_sync`` module serves all 20 domains. A change of the
        module for the core would also make the ``phy_clk`` and 18 lane
@@ -743,7 +748,8 @@ reset check of row S9).
      - A committed fingerprint of release 1.4's routed DEF: every
        instance with its master, place and orientation, fill included. The
        stage stops unless the rebuilt start matches it.
-     - a start with one instance moved stops the stage; run ``RUN-TBD``
+     - a start with one instance moved stops the stage (``make
+       r15_check_faults``); the clean run of ``signoff-release15`` matched
    * - S15
      - Leaving test mode with ``core_rst_n`` already low: scan shift fills
        both stages of the core synchronizer with ones, and when

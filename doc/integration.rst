@@ -495,7 +495,7 @@ input is tied low and every unused output is open, so an unused spare drives
 no net of the design, takes no clock and sits in no scan chain. Release 1.5
 uses a few of them for the fix of review row S3. A used spare keeps its
 ``spare_*`` name and drives a net of the design, and the patch's map names
-every one (see the spare map of release 1.5). The spares count in the
+every one (eight gates, listed in the run record of release 1.5). The spares count in the
 placed cells, the area and the leakage (3.9 uW at the slow corner), and the
 unused ones add no arc, load or pin to the timing models and the LEF
 abstract. A chip-level check that looks

@@ -2270,22 +2270,24 @@ release 1.4's routed database.
 ===========  =============================================  ==========================================
 fix          cells                                          spares taken
 ===========  =============================================  ==========================================
-S3           8 new gates on the inputs of                   8, from the return and command clusters;
-             ``u_return_path.res_valid[0]`` and             places and distances: see the spare map
-             ``res_valid[1]`` (NOR2 3, AO22 2, AO21 1,      of release 1.5
-             AOI22 1, INV 1)
+S3           8 new gates on the inputs of                   8: groups 3 and 7 of the return cluster
+             ``u_return_path.res_valid[0]`` and             and group 1 of the command cluster, within
+             ``res_valid[1]`` (NOR2 2, INV 2, AO22 1,       9.6 um of the cells on their nets
+             AO21 1, AOI22 1, NAND2 1)
 S9           none: the two flops of ``u_core_reset_sync``   none
              are rewired
-hold repair  delay cells for paths that the patch            see the spare map of release 1.5
-             lengthens or shortens
+hold repair  none: no endpoint fell under its margin        none
 ===========  =============================================  ==========================================
 
-In release 1.4's map S3's eight cells took groups 3 of the return cluster
-and 1 of the command cluster, 12.7 um from their registers at the most. The
-S9 change moves the first stage's data pin from its tie cell to the net that
-drove both clears (``core_rst_n`` or ``test_mode``), and both clears to the
-tie cell that holds their set pins. The spares left free after release 1.5,
-cluster by cluster and by kind: see the spare map of release 1.5.
+The patch search of release 1.5 starts from release 1.4's synthesized
+netlist, so its eight cells differ in kind from the estimate on the spare
+kinds alone that sized the groups (NOR2 3, AO22 2, AO21 1, AOI22 1, INV 1).
+The S9 change moves the first stage's data pin from its tie cell to the net
+that drove both clears (``core_rst_n`` or ``test_mode``), and both clears to
+the tie cell that holds their set pins. No spare flop is used. The run record
+of release 1.5 gives each spare taken and its distance, and the layout stage
+writes the map (``report/spare_map.tsv`` of its build folder), which ``make
+check_spares`` reads.
 
 A spare that a patch uses keeps its instance name
 (``spare_<cluster>_<group>_<kind>_<n>``). Its inputs leave the group's
