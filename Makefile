@@ -293,7 +293,7 @@ ci:
 # signoff_r14 signs off release 1.4 alone, as its release did.
 SIGNOFF_CORES ?= 14
 RECORD ?=
-signoff: run_named r15_gds r15_views
+signoff: run_named r15_synth r15_gds r15_views
 	@status=0; $(MAKE) -k r15_checks || status=1; \
 	    mkdir -p build/signoff; \
 	    signoff run signoff/$(DESIGN)_r15.toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN)_r15.log 2>&1 || status=1; \
