@@ -1,10 +1,129 @@
 Icefall-NDP releases
 ====================
 
-Release 1.4 serves the 1.2 GHz part and is the base for metal-only fixes;
-release 1.3, its function without spare cells, is rebuilt by ``make
-signoff`` at commit 37641a0, and release 1.2 serves the 1.0 GHz part. All
-have the same function, outline, pins and pin order.
+Release 1.5 serves the 1.2 GHz part: release 1.4's base layers with review
+rows S3 and S9 fixed in metal and vias. Release 1.4, its base, is signed off
+by ``make signoff`` at commit e6eaf84, and every later ``make signoff``
+rebuilds it as the start of release 1.5 (``make signoff_r14`` signs it off
+alone, and its reset check now fails on it, naming S9's samplers). Release
+1.3, the same function without spare cells, is rebuilt at commit 37641a0,
+and release 1.2 serves the 1.0 GHz part. All have the same outline, pins and
+pin order.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's routed database with two fixes made in metal
+and vias alone, on release 1.4's spare cells. It was built by ``make signoff
+RUN=release15 SIGNOFF_RUN=signoff-release15 RECORD=--record`` on commit
+87c82fe from a clean checkout with an empty build folder, which rebuilt
+release 1.4 from its own sources, held its routed DEF to the committed
+fingerprint of the released one, and made the patch on it.
+
+What changed
+~~~~~~~~~~~~
+
+* Review row S3: a result burst that a core reset meets between its two
+  ``phy_clk`` cycles now finishes from its entry, both cycles valid with the
+  read's data; before, ``res_valid`` went 11 then 00 and no counter showed
+  the read. Eight spare gates (``eco/s3``).
+* Review row S9: the core's reset synchronizer asserts on ``core_clk``, so
+  no core register samples an asynchronously falling reset and no macro
+  write can be corrupted by a late sampler. The core takes a core reset at
+  the third ``core_clk`` edge, 1.67 to 3.38 ns after the pin (release 1.4:
+  the first edge), and only while ``core_clk`` runs; the phy and lane
+  synchronizers are unchanged. The synchronizer's two flops are rewired; no
+  cell is added (``eco/s9``).
+* The testbench runs ``core_clk`` at exactly 833 ps and has cases for both
+  fixes, which fail on release 1.4's RTL. ``make check_reset_controls`` fails
+  on a sampler of an asynchronously asserting reset that reaches a macro's
+  controls or kept state within a cycle; it names 97 on release 1.4.
+
+What the host and the chip integration see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host sees a cut burst no more: every result read around a core reset is
+answered in full or counted late (interface contract, section "Resets"). A
+core reset acts two core cycles later, and a read launched up to 2.08 ns
+after ``core_rst_n`` falls is answered (1.25 ns in release 1.4). The pins,
+pin order, outline, LEF abstract and constraints are release 1.4's, and the
+timing models are written again from release 1.5's database. ``core_rst_n``
+now ends at a flop's data pin, under the same one-cycle bound, and stays an
+asynchronous input.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run ``signoff-release15`` with release 1.5's own
+configuration (``signoff/icefall_ndp_r15.toml``: its design description on
+the patched copy of the sources, ``files.synth`` the patched RTL synthesized
+again, and ``[frozen]`` against release 1.4's routed DEF) gave SIGNOFF PASS
+(29 passed) with the goals of release 1.4. ``[frozen]`` found no cell
+added, removed, resized or moved and 30 nets rerouted; ``equiv`` proved the
+routed netlist equal to the patched RTL's synthesis, and ``rtl`` compared it
+with the patched RTL. The release run on the same build,
+``signoff-r15-release``, gave SIGNOFF PASS with the release bars
+(30 passed, record 16 of 16). Every project check passed on
+``release15`` and ``make r15_check_faults`` failed each of its 15 fault
+cases as expected (``runs/release15.rst``).
+
+Figures of 1.5
+~~~~~~~~~~~~~~
+
+=======================================  ====================  ====================  ====================
+figure                                   limit or goal         release 1.4           release 1.5
+=======================================  ====================  ====================  ====================
+``core_clk`` period                      833 ps (goal)         833 ps                833 ps
+func setup, worst of SS, TT and FF       0 ps                  +50.8 ps at SS        +50.8 ps at SS
+func hold                                0 ps                  +8.3 ps at FF         +8.3 ps at FF
+shift hold at FF                         0 ps, 5 ps margin     +5.4 ps               +5.1 ps
+``res_valid`` at the port, SS and FF     0 ps                  +143.6, +129.3 ps     +143.3, +129.6 ps
+``core_clk`` insertion and skew, SS      350 ps, 80 ps         302.1 ps, 69.2 ps     302.1 ps, 69.2 ps
+``phy_clk`` insertion and skew, SS       150 ps, 80 ps         142.8 ps, 36.0 ps     143.1 ps, 36.3 ps
+lane clocks insertion and skew, SS       350 ps, 80 ps         93.7 ps, 17.6 ps      93.7 ps, 17.6 ps
+lane input hold from the pin             0 ps                  +17.5 ps at FF        +17.5 ps at FF
+Gray pointer datapath and bit skew       600 ps, 100 ps        252.1 ps, 64.7 ps     252.1 ps, 64.7 ps
+burst-to-result latency                  16 ns                 9.17 ns (834 ps)      9.15 ns (833 ps)
+power on the workload, TT                110 mW (goal)         94.6 mW               94.6 mW
+placed cells                             80,000 (goal)         75,658                75,658
+spare cells used                         none                  none                  8 gates
+hold cells                               5,500 (goal)          4,834                 4,834
+static IR drop, VDD and VSS              2% each               0.89%, 0.88%          0.89%, 0.88%
+SLVT share                               25%                   13.7%                 13.7%
+wire length                              none                  874,248 um            874,392 um
+coverage of the RTL                      90%                   99.5%, 99.0%          99.5%, 99.0%
+mutants caught                           85% and 70%           28 of 30, 19 of 20    28 of 30, 19 of 20
+=======================================  ====================  ====================  ====================
+
+The latency script ran release 1.4 with the bench's 834 ps and release 1.5
+at 833 ps; the lane phases are spread over one core period in both.
+
+What is open in 1.5
+~~~~~~~~~~~~~~~~~~~
+
+* The stage's hold repair with spare delay cells ran and placed nothing, so
+  it is untested on a real miss; no spare flop was needed, so a stitched
+  core spare's delay cell is untested too.
+* The Gray bit skew of DRAM lanes 4 to 6 (61.0 to 64.7 ps, limit 100 ps)
+  comes from extra hold delay cells on one bit; the bound by construction
+  (``runs/gray_skew.rst``) is for the next layout, since no cell moves in a
+  metal fix.
+* The items of release 1.4 that this release does not change: the pair
+  window (``tb/pending``), mutants 17, 13 and 105, G7, the ``cmd_`` hold
+  cells, P2, the functional ECO stage without new flops, CI's equivalence
+  from the resets, the rtl check's random-cycle compare points, the DRC
+  window sampling, the typical-only SRAM views, the repeated burst
+  collectors, the router's stream word registers 97.8 um from some spare
+  kinds and ``core_clk`` skew under 80 ps by placement alone.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make r15_views`` builds the views of release 1.5 from ``release15``'s
+routed database in ``build/icefall_ndp_r15/views``: GDS, database, LEF
+abstract, timing models at SS and FF (each in a session of its own),
+netlist, SPEF, the SDC of both modes and the pin order. The netlist keeps the
+used spares under their ``spare_*`` names.
 
 Release 1.4
 -----------

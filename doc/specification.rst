@@ -987,10 +987,16 @@ macros may still do a read whose data nobody takes, and a store waiting in
 the store register yields to it and is cleared with the reset, as it would
 be with a reset one edge earlier.
 
-The project check ``make check_reset_controls`` traces the fan-in of the
-168 control, address and gate enable pins of the 16 macros on the
-synthesized netlist. It fails on release 1.2's netlist (36 result macro
-pins) and passes on release 1.3's. Two kinds of register gate are still
+The project check ``make check_reset_controls`` holds two rules. No reset
+reaches a macro's ``ce_in``, ``we_in``, address, write data or gate enable
+without a register; on that rule alone it failed on release 1.2's netlist
+(36 result macro pins) and passed on release 1.3's. From release 1.5 it also
+fails on any register, other than a synchronizer's first stage, that samples
+an asynchronously asserting reset and reaches those pins, or state that the
+reset keeps (``result_late``, ``late_results``, the lane buffer entries),
+within a cycle: 5,065 pins in all. It names 97 such samplers of the core
+reset on release 1.4's netlist and none on release 1.5's, and runs on the
+routed netlist in ``make signoff``. Two kinds of register gate are still
 reached from the core reset without a register: the 72 aligner entry gates,
 whose enables follow the lane words that the front takes, and the
 accumulator gate, whose enable opens in reset so that the accumulators

@@ -67,6 +67,13 @@ t14d                   routed       +50.6       0         +5.8 (s)  0          0
 spare-final            routed       +50.6       0         +3.7 (s)  0          0      4,834 hold after the ECO    `spares_final`_
 signoff-spare-final    sign-off     +50.8       0         +5.4 (s)  0          0      1.4, SIGNOFF PASS, e6eaf84  `spares_final`_
 signoff-spare-release  release      +50.8       0         +5.4 (s)  0          0      SIGNOFF PASS, 29 passed     `spares_final`_
+gray-skew-1.4          analysis     n/a         n/a       n/a       n/a        n/a    DRAM 4-6: hold cells        `gray_skew`_
+r15-trial              metal ECO    +50.8       0         +5.1 (s)  0          0      29 passed, no record row    `release15`_
+release15-first        metal ECO    +50.8       0         +5.1 (s)  0          0      FAIL: no files.synth        `release15`_
+release15              metal ECO    +50.6 (f)   0         +5.6 (s)  0          0      8 spares, 30 nets           `release15`_
+signoff-r14-rebuilt    sign-off     +50.8       0         +5.4 (s)  0          0      1.4 rebuilt, SIGNOFF PASS   `release15`_
+signoff-release15      sign-off     +50.8       0         +5.1 (s)  0          0      1.5, SIGNOFF PASS, 87c82fe  `release15`_
+signoff-r15-release    release      +50.8       0         +5.1 (s)  0          0      SIGNOFF PASS, 30 passed     `release15`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 From baseline-833 on, WNS is ``core_clk``'s at 833 ps, and the routed rows
@@ -97,3 +104,5 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _grade_final: grade_final.rst
 .. _gates_final: gates_final.rst
 .. _spares_final: spares_final.rst
+.. _gray_skew: gray_skew.rst
+.. _release15: release15.rst
