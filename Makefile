@@ -59,7 +59,7 @@ export SDC_FUNC = $(SDC_func)
 export LIB_FILES_FAST
 export SDC_SHIFT = $(SDC_shift)
 
-.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff signoff_r14 pin_order \
+.PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff pin_order \
     spare_picture
 all: place
 
@@ -232,8 +232,8 @@ $(VIEWS)/$(DESIGN)_pin_order.csv: $(FLOORPLAN)/floorplan.odb
 	@mkdir -p $(VIEWS)
 	cp $(FLOORPLAN)/pin_order.csv $@
 
-# Picture of the released routed layout, release 1.5's
-PICTURE_ROUTE ?= build/$(DESIGN)_r15/route
+# Picture of the released routed layout
+PICTURE_ROUTE ?= $(ROUTE)
 layout_picture: doc/layout.png
 
 doc/layout.png: $(PICTURE_ROUTE)/final.def flow/picture.tcl
@@ -276,33 +276,20 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 # Landing check: the flow through placement with its checks, then equivalence
 ci:
 	scripts/ci_signoff.sh function
-	$(MAKE) r15_sources
-	scripts/ci_signoff.sh function signoff/$(DESIGN)_r15.toml
 	$(MAKE) place equivalence
 	@cat $(PLACE)/summary_func.txt
 	scripts/ci_signoff.sh early $(PLACE)/placed.def
 	FLOORPLAN_DEF=$(abspath $(PLACE))/placed.def $(LAYOUT) scripts/check_floorplan.tcl
 	LAYOUT_SHELL="$(LAYOUT)" scripts/check_floorplan_faults.sh $(PLACE)/placed.def $(BUILD)/floorplan_faults
 
-# Whole sign-off of the released design, release 1.5: release 1.4 to GDS,
-# the metal-only ECO on its routed database, the hand-off views, the project
-# checks on the ECO's routed database, every check of the sign-off command
-# with release 1.5's configuration, then the tables of the integration notes.
-# RUN names the run in those tables. RECORD=--record writes the run's figures
-# to runs/signoff.csv. Every step runs, and a failure of any fails the target.
-# signoff_r14 signs off release 1.4 alone, as its release did.
+# Whole sign-off of the released design: the flow to GDS, the hand-off
+# views, the project checks on the routed database, every check of the
+# sign-off command, then the tables of the integration notes. RUN names the
+# run in those tables. RECORD=--record writes the run's figures to
+# runs/signoff.csv. Every step runs, and a failure of any fails the target.
 SIGNOFF_CORES ?= 14
 RECORD ?=
-signoff: run_named r15_synth r15_gds r15_views
-	@status=0; $(MAKE) -k r15_checks || status=1; \
-	    mkdir -p build/signoff; \
-	    signoff run signoff/$(DESIGN)_r15.toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN)_r15.log 2>&1 || status=1; \
-	    tail -n 3 build/signoff/$(DESIGN)_r15.log; \
-	    $(MAKE) integration_tables TABLE_ROUTE=$(R15_ROUTE) SIGNOFF_DIR=build/signoff/$(DESIGN)_r15 \
-	        TABLE_DESIGN_JSON=$(R15)/design.json || status=1; \
-	    exit $$status
-
-signoff_r14: run_named gds views
+signoff: run_named gds views
 	@status=0; $(MAKE) -k checks || status=1; \
 	    mkdir -p build/signoff; \
 	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RECORD) > build/signoff/$(DESIGN).log 2>&1 || status=1; \
@@ -317,11 +304,8 @@ FORCE:
 
 # Project checks of the targets that sign-off does not measure
 include tools/checks.mk
-include eco/spares.mk
-include eco/release15.mk
 
-# The checks read release 1.4's routed design unless CHECK_ROUTE names
-# another (release 1.5's, through make r15_checks)
+# The checks read the routed design unless CHECK_ROUTE names another
 CHECK_ROUTE ?= $(ROUTE)
 CHECKS ?= $(BUILD)/checks
 CHECK_DESIGN_JSON ?= design.json

@@ -1,3 +1,8 @@
+# Record of release 1.5, kept outside the build and CI: the sources now hold
+# its patches, and the Makefile no longer includes this file. It runs at
+# commit 87c82fe (make signoff there), with the sign-off configuration that
+# is now eco/r15/icefall_ndp_r15.toml at signoff/icefall_ndp_r15.toml.
+#
 # Release 1.5: fixes S3 and S9 in metal and vias on release 1.4's spare cells
 #
 # Release 1.4 is built first by the flow's own targets, and its routed

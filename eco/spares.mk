@@ -1,3 +1,7 @@
+# Record kept outside the build and CI: the sources now hold the S3 fix, so
+# its patch no longer applies to them, and the Makefile no longer includes
+# this file. It runs at commit 87c82fe (make spare_patches there).
+#
 # Patches on the spare kinds: what the fix of review row S3 and ECO 1 are
 # made of when synthesis may use only the kinds of the spare cells. Writes
 # eco/s3/cones.tsv, eco/s3/cells.tsv, eco/eco1/spare_cones.tsv and

@@ -333,13 +333,17 @@ package icefall_ndp_model_pkg;
     endfunction
 
     // A lane reset drops whatever the front held, and the sequencer may have
-    // taken some of the lost stream bursts.
-    function void lane_reset();
+    // taken some of the lost stream bursts. A core reset alone keeps
+    // result_late and late_results known, because they live on the phy_clk
+    // side and move only by the result reads that never launched.
+    function void lane_reset(bit keep_late = 0);
     /* verilator no_inline_task */
       for (int c = 0; c < C_COUNT; c++)
-        counter_known[c] = 0;
+        if (!(keep_late && c == C_LATE_RESULTS))
+          counter_known[c] = 0;
       resync_known = 0;
-      result_late_known = 0;
+      if (!keep_late)
+        result_late_known = 0;
       dropping = 1;
       queued_bursts = 0;
     endfunction

@@ -340,7 +340,12 @@ module icefall_ndp #(
     .clk_out(phy_clock)
   );
 
-  reset_sync u_core_reset_sync (
+  // The core clock runs through a core reset, and no partner needs the
+  // core's in-reset indication before a core edge, so the core reset
+  // asserts on core_clock.
+  reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_core_reset_sync (
     .clk(core_clock),
     .rst_async_n(core_rst_n),
     .test_mode(test_mode),
