@@ -47,8 +47,9 @@ foreach entry $sinks {
 [$root findITerm A] connect $phy_net
 [$root findITerm Y] connect $trunk
 
-# The trunk runs up to 150 um to the far spines, so it takes the thick layers
-# at twice the width and spacing.
+# The trunk is the tree's longest wire, from the root to the farthest spine
+# (its length on the layout is in the specification, section "Clocks and
+# modes"), so it takes the thick layers at twice the width and spacing.
 create_ndr -name phy_trunk -width *2 -spacing *2
 assign_ndr -ndr phy_trunk -net phy_clock_trunk
 set_net_routing -layers $phy_trunk_layers phy_clock_trunk

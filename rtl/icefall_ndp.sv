@@ -207,6 +207,8 @@ module icefall_ndp #(
   logic [7:0]   fetch_address;
   logic [63:0]  fetch_data;
   logic [1:0]   half_bad;
+  logic         writer_busy;
+  logic         writer_half;
   logic         event_instr_dropped;
   logic         event_poison_instr;
   logic         operand_read_valid;
@@ -224,8 +226,8 @@ module icefall_ndp #(
   logic         mac_token_valid;
   logic [5:0]   mac_token_vector;
   logic         mac_ready;
-  logic         mac_token_busy;
-  logic         store_full;
+  logic         mac_reads_pending;
+  logic         store_written;
   logic         store_valid;
   logic [5:0]   store_vector;
   logic         store_bad;
@@ -626,13 +628,17 @@ module icefall_ndp #(
   );
 
   // program
-  sequencer u_sequencer (
+  sequencer #(
+    .LANES(LANES)
+  ) u_sequencer (
     .clk(core_clock),
     .rst_n(core_reset_n),
     .start_valid(start_valid),
     .start_half(start_half),
     .clear_valid(clear_valid),
     .half_bad(half_bad),
+    .writer_busy(writer_busy),
+    .writer_half(writer_half),
     .fetch_valid(fetch_valid),
     .fetch_half(fetch_half),
     .fetch_address(fetch_address),
@@ -653,8 +659,8 @@ module icefall_ndp #(
     .mac_token_valid(mac_token_valid),
     .mac_token_vector(mac_token_vector),
     .mac_ready(mac_ready),
-    .mac_token_busy(mac_token_busy),
-    .store_full(store_full),
+    .mac_reads_pending(mac_reads_pending),
+    .store_written(store_written),
     .running(running),
     .running_half(running_half),
     .done(done),
@@ -682,6 +688,8 @@ module icefall_ndp #(
     .read_address(fetch_address),
     .read_data(fetch_data),
     .half_bad(half_bad),
+    .writer_busy(writer_busy),
+    .writer_half(writer_half),
     .event_instr_dropped(event_instr_dropped),
     .event_poison_instr(event_poison_instr)
   );
@@ -721,7 +729,7 @@ module icefall_ndp #(
     .token_valid(mac_token_valid),
     .token_vector(mac_token_vector),
     .ready(mac_ready),
-    .token_busy(mac_token_busy),
+    .reads_pending(mac_reads_pending),
     .stream_data(stream_word_data),
     .stream_poison(stream_word_poison),
     .operand_data(operand_read_data),
@@ -743,7 +751,7 @@ module icefall_ndp #(
     .store_valid(store_valid),
     .store_vector(store_vector),
     .store_data(store_data),
-    .store_full(store_full),
+    .store_written(store_written),
     .read_valid(buffer_read_valid),
     .read_vector(buffer_read_vector),
     .read_half(buffer_read_half),

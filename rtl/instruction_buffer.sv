@@ -4,6 +4,8 @@
 // burst buffer and written eight instructions in eight cycles. A burst that
 // arrives during a write, targets the running half or is poisoned is not
 // written, and its half is marked bad until a clean write of its burst 0.
+// The writer tells the sequencer which half it is collecting or writing, and
+// a start of that half waits for the write to end.
 module instruction_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,6 +26,8 @@ module instruction_buffer (
   input  logic [7:0]   read_address,
   output logic [63:0]  read_data,
   output logic [1:0]   half_bad,
+  output logic         writer_busy,
+  output logic         writer_half,
 
   // status events
   output logic         event_instr_dropped,
@@ -42,7 +46,6 @@ module instruction_buffer (
   logic       burst_end;
   logic       burst_clean;
   logic       running_conflict;
-  logic       write_abort;
 
   assign burst_start = word_valid && word_first && !collecting && !writing;
   assign burst_busy = word_valid && word_first && (collecting || writing);
@@ -50,8 +53,8 @@ module instruction_buffer (
   assign running_conflict = running && running_half == burst_half;
   assign burst_clean = !(burst_poison || word_poison || running_conflict);
 
-  // A start of the half being written stops the write; the half stays bad.
-  assign write_abort = writing && running_conflict;
+  assign writer_busy = collecting || writing;
+  assign writer_half = burst_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,8 +74,6 @@ module instruction_buffer (
         collecting <= 1'b0;
         writing <= burst_clean;
         write_word <= '0;
-      end else if (write_abort) begin
-        writing <= 1'b0;
       end else if (writing) begin
         write_word <= write_word + 3'd1;
         writing <= write_word != 3'd7;
@@ -105,7 +106,7 @@ module instruction_buffer (
   logic mark_bad;
   logic clear_mark;
 
-  assign mark_bad = burst_end && !burst_clean || write_abort;
+  assign mark_bad = burst_end && !burst_clean;
   assign clear_mark = burst_end && burst_clean && burst_slot == 5'd0;
 
   always_ff @(posedge clk) begin
@@ -124,7 +125,7 @@ module instruction_buffer (
       event_instr_dropped <= 1'b0;
       event_poison_instr <= 1'b0;
     end else begin
-      event_instr_dropped <= burst_busy || burst_end && running_conflict && !(burst_poison || word_poison) || write_abort;
+      event_instr_dropped <= burst_busy || burst_end && running_conflict && !(burst_poison || word_poison);
       event_poison_instr <= burst_end && (burst_poison || word_poison);
     end
   end
@@ -136,7 +137,7 @@ module instruction_buffer (
   logic [63:0] half_rdata [2];
   logic        read_half_q;
 
-  assign write_enable = writing && !write_abort;
+  assign write_enable = writing;
   assign write_address = {burst_slot, write_word};
   assign write_data = burst[64*write_word +: 64];
 

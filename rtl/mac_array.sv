@@ -24,7 +24,7 @@ module mac_array #(
   input  logic          token_valid,
   input  logic [5:0]    token_vector,
   output logic          ready,
-  output logic          token_busy,
+  output logic          reads_pending,
 
   // word data, one cycle after issue
   input  logic [255:0]  stream_data,
@@ -84,8 +84,6 @@ module mac_array #(
   assign word_data = word_source ? operand_data : stream_data;
   assign word_poison = word_valid && !word_source && stream_poison;
 
-  logic front_token_busy;
-
   if (LANES == 32) begin : g_direct
 
     // weight read in the issue cycle, one bank a word
@@ -113,7 +111,7 @@ module mac_array #(
     assign step_vector = word_vector;
     assign step_poison = word_poison;
     assign ready = 1'b1;
-    assign front_token_busy = 1'b0;
+    assign reads_pending = 1'b0;
 
   end else begin : g_queued
 
@@ -261,12 +259,12 @@ module mac_array #(
     // The word stage can push while a stream word cannot wait, so MACO
     // reads stop two entries early.
     assign ready = 32'(count) + 32'(word_valid) <= DEPTH - 2;
-    always_comb begin
-      front_token_busy = 1'b0;
-      for (int i = 0; i < DEPTH; i++)
-        if (count > 3'(i) && entry_token[i])
-          front_token_busy = 1'b1;
-    end
+
+    // A step can read the weights in the next cycle only if the queue keeps
+    // an entry or takes one now, or if a word is issued in this cycle; the
+    // sequencer issues none in the cycle an LDW takes a first word, which is
+    // when it asks.
+    assign reads_pending = kept + 3'(push) != 3'd0;
 
     // weight reads for the step, rows of word 0 and word 1 of the burst
     logic [9:0] row_low;
@@ -492,7 +490,5 @@ module mac_array #(
   always_comb
     for (int j = 0; j < 32; j++)
       store_data[32*j +: 32] = sum[j];
-
-  assign token_busy = front_token_busy || word_token || step_token || multiply_token || product_token;
 
 endmodule

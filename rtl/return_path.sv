@@ -113,8 +113,9 @@ module return_path
   // The pointer and tag are written with the macro read and the encoded data
   // one core cycle later, which saves a cycle on the result path. The phy side
   // reads an entry no earlier than two phy cycles (2.5 ns) after the pointer
-  // reaches its first sync stage, and the data is written 1.0 ns after the
-  // pointer and bounded by a 1.0 ns max delay, so it is always in place.
+  // reaches its first sync stage, and the data is written one core cycle
+  // (0.833 ns) after the pointer and bounded by a 1.0 ns max delay, so it is
+  // always in place.
   always_ff @(posedge core_clk) begin
     if (!write_active) begin
       write_pointer <= 3'd0;

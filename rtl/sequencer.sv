@@ -6,8 +6,14 @@
 // them, and MACO reads one operand row a cycle while the operand buffer is
 // free. STORE hands a token to the MAC array together with the second word
 // of the last accepted burst, so the token lands between the bursts of the
-// instructions before and after it.
-module sequencer (
+// instructions before and after it. No MAC weight read meets a weight write:
+// with 32 lanes the MAC reads in the issue cycle, so a MACO read or a MACD's
+// first word in the bank of an LDW's last row waits out the cycle of that
+// row's write (the MACD's burst is dropped); with fewer lanes the MAC reads
+// later, so an LDW takes its first burst only when the MAC has no read left.
+module sequencer #(
+  parameter int LANES = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -16,6 +22,8 @@ module sequencer (
   input  logic        start_half,
   input  logic        clear_valid,
   input  logic [1:0]  half_bad,
+  input  logic        writer_busy,
+  input  logic        writer_half,
 
   // instruction buffer
   output logic        fetch_valid,
@@ -46,8 +54,8 @@ module sequencer (
   output logic        mac_token_valid,
   output logic [5:0]  mac_token_vector,
   input  logic        mac_ready,
-  input  logic        mac_token_busy,
-  input  logic        store_full,
+  input  logic        mac_reads_pending,
+  input  logic        store_written,
 
   // status
   output logic        running,
@@ -70,14 +78,41 @@ module sequencer (
 
   localparam int QUEUE_DEPTH = 4;
 
-  // start and stop
+  // start and stop. A start of the half whose burst the instruction writer
+  // is collecting or writing waits until the write ends, then starts unless
+  // the write left the half bad. A start that comes while one waits is
+  // refused.
   logic start;
   logic flush;
   logic finish;
   logic jump;
+  logic start_waiting;
+  logic waiting_half;
+  logic start_request;
+  logic request_half;
+  logic writer_conflict;
+  logic start_hold;
+  logic start_refused;
 
-  assign start = start_valid && !running && !half_bad[start_half];
+  assign start_request = start_valid || start_waiting;
+  assign request_half = start_waiting ? waiting_half : start_half;
+  assign writer_conflict = writer_busy && writer_half == request_half;
+  assign start = start_request && !running && !writer_conflict && !half_bad[request_half];
+  assign start_hold = start_request && !running && writer_conflict;
+  assign start_refused = start_valid && (running || start_waiting)
+                      || start_request && !running && !writer_conflict && half_bad[request_half];
   assign flush = start || finish || jump;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_waiting <= 1'b0;
+    else
+      start_waiting <= start_hold;
+  end
+
+  always_ff @(posedge clk)
+    if (start_valid && !start_waiting)
+      waiting_half <= start_half;
 
   // fetch
   logic [7:0]  queue_address [QUEUE_DEPTH];
@@ -219,7 +254,16 @@ module sequencer (
   logic accept_first;
   logic accept_second;
 
-  assign accept_first = stream_next_first && op_stream && !remaining_zero;
+  // weight meetings: the write cycle of an LDW's last row, and MAC reads
+  // still to come behind the MAC's word queue
+  logic read_blocked;
+  logic load_blocked;
+
+  assign read_blocked = LANES == 32 && weight_write_valid && weight_write_row[1:0] == current_row[1:0];
+  assign load_blocked = LANES != 32 && mac_reads_pending;
+
+  assign accept_first = stream_next_first && op_stream && !remaining_zero
+                     && !(op_load ? load_blocked : read_blocked);
   assign accept_second = stream_next_valid && !stream_next_first && burst_open;
 
   always_ff @(posedge clk) begin
@@ -242,7 +286,7 @@ module sequencer (
   // operand rows
   logic operand_read;
 
-  assign operand_read = op_operand && !remaining_zero && mac_ready && !operand_write_valid && !burst_open;
+  assign operand_read = op_operand && !remaining_zero && mac_ready && !operand_write_valid && !burst_open && !read_blocked;
   assign operand_read_valid = operand_read;
   assign operand_read_row = current_operand_row;
 
@@ -309,12 +353,16 @@ module sequencer (
 
   // STORE token. It rides with the second word of the last accepted burst,
   // or goes alone when no word is owed. No later word can enter before it
-  // because later bursts and MACO reads wait for that second word.
+  // because later bursts and MACO reads wait for that second word. The
+  // result buffer holds two stored vectors until their macro write, so a
+  // STORE issues while fewer than two of its tokens are owed: pending here,
+  // in the MAC pipeline or waiting in the result buffer.
   logic       token_pending;
   logic       store_issue;
   logic [5:0] token_vector;
+  logic [1:0] stores_owed;
 
-  assign store_issue = op_store && !token_pending && !mac_token_busy && !store_full;
+  assign store_issue = op_store && !token_pending && !stores_owed[1];
   assign mac_token_valid = store_issue && (!burst_open || accept_second) || token_pending && accept_second;
   assign mac_token_vector = token_pending ? token_vector : current_vector;
 
@@ -331,6 +379,13 @@ module sequencer (
   always_ff @(posedge clk)
     if (store_issue)
       token_vector <= current_vector;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stores_owed <= '0;
+    else
+      stores_owed <= stores_owed + 2'(store_issue) - 2'(store_written);
+  end
 
   // LOOP, with one counter: loaded from the count when reached at zero
   logic [15:0] loop_counter;
@@ -360,7 +415,7 @@ module sequencer (
   // retirement
   logic quiet;
 
-  assign quiet = !token_pending && !mac_token_busy && !store_full && !burst_open;
+  assign quiet = stores_owed == 2'd0 && !burst_open;
   assign finish = op_finish && quiet;
 
   assign retire = op_load && (remaining_zero && !burst_open || remaining_one && accept_first)
@@ -379,7 +434,7 @@ module sequencer (
       done <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
-      running_half <= start_half;
+      running_half <= request_half;
       done <= 1'b0;
     end else if (finish) begin
       running <= 1'b0;
@@ -444,7 +499,7 @@ module sequencer (
       event_stream_dropped <= 1'b0;
       event_poison_weights <= 1'b0;
     end else begin
-      event_start_refused <= start_valid && !start;
+      event_start_refused <= start_refused;
       event_stream_dropped <= stream_next_first && !accept_first;
       event_poison_weights <= weight_write_valid && stream_word_valid && stream_word_poison;
     end
