@@ -396,13 +396,24 @@ check_reset_outputs:
 
 # Each check once on a fault case of tests/cases, where it must fail
 FAULTS = $(CHECKS)/faults
-# The reset control check runs on the routed netlist of release 1.4, whose core
-# reset still asserts between core edges, and must name review row S9's
-# samplers of it
-RESET_CONTROLS_RELEASED ?= $(ROUTE)/final.v
+# The reset control check must fail on the sources with the core
+# synchronizer asserting asynchronously again, as before review row S9's
+# fix, synthesized in a folder of their own, and must name the core
+# registers that then sample the raw reset
+RESET_FAULT = $(FAULTS)/async_core_reset
 RESET_CONTROLS_SAMPLERS = u_result_read_fifo.read_leaving_reset u_result_read_fifo.read_pointer_gray \
     u_result_buffer.store_full u_return_path.write_pointer_gray u_burst_router.dram_in_burst u_dram_front.word_valid \
-    u_sequencer.running u_instruction_buffer.writing u_mac_array.word_token
+    u_sequencer.running u_sequencer.stores_owed u_instruction_buffer.writing u_result_buffer.write_select
+$(RESET_FAULT)/rtl/icefall_ndp.sv: $(RTL_FILES)
+	@rm -rf $(RESET_FAULT)/rtl && mkdir -p $(RESET_FAULT) && cp -r rtl $(RESET_FAULT)/rtl
+	@sed -i "s/\.SYNC_ASSERT(1'b1)/.SYNC_ASSERT(1'b0)/" $(RESET_FAULT)/rtl/icefall_ndp.sv
+	@grep -q "SYNC_ASSERT(1'b0)" $(RESET_FAULT)/rtl/icefall_ndp.sv || { echo "fault case: no core synchronizer to change"; exit 1; }
+
+$(RESET_FAULT)/netlist.v: $(RESET_FAULT)/rtl/icefall_ndp.sv
+	@$(MAKE) --no-print-directory synth BUILD=$(RESET_FAULT)/build \
+	    RTL_FILES="$(RESET_FAULT)/rtl/icefall_pkg.sv $(filter-out $(RESET_FAULT)/rtl/icefall_pkg.sv,$(sort $(wildcard $(RESET_FAULT)/rtl/*.sv)))"
+	@cp $(RESET_FAULT)/build/synth/$(DESIGN).v $@
+
 check_faults: $(CHECK_ROUTE)/final.def
 	@mkdir -p $(FAULTS)
 	scripts/expect_failure.sh $(FAULTS)/gray_bus_detour.log '^GRAY BUSES FAIL' \
@@ -431,11 +442,12 @@ check_faults: $(CHECK_ROUTE)/final.def
 	    env CHECK_CASE=tests/cases/spare_kind_missing.tcl $(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl
 	scripts/expect_failure.sh $(FAULTS)/spare_beyond_bound.log '^SPARES FAIL: .*[a-z]+: [0-9]+ free-row registers beyond [0-9]+ um of a spare' \
 	    env CHECK_CASE=tests/cases/spare_beyond_bound.tcl $(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl
-	scripts/expect_failure.sh $(FAULTS)/reset_controls_release.log '^u_return_path\.core_running +core_rst_n +.*u_result_buffer ce_in we_in addr_in' \
-	    env NETLIST=$(abspath $(RESET_CONTROLS_RELEASED)) $(LAYOUT) scripts/check_reset_controls.tcl
+	$(MAKE) --no-print-directory $(RESET_FAULT)/netlist.v
+	scripts/expect_failure.sh $(FAULTS)/reset_controls_async.log '^u_return_path\.core_running +core_rst_n +.*u_result_buffer ce_in we_in addr_in' \
+	    env NETLIST=$(abspath $(RESET_FAULT))/netlist.v $(LAYOUT) scripts/check_reset_controls.tcl
 	@for register in $(RESET_CONTROLS_SAMPLERS); do \
-	    grep -Eq "^$$register(\[[0-9,]+\])? +core_rst_n " $(FAULTS)/reset_controls_release.log \
-	        || { echo "fault case: $$register is not in the table of $(FAULTS)/reset_controls_release.log"; exit 1; }; \
+	    grep -Eq "^$$register(\[[0-9,]+\])? +core_rst_n " $(FAULTS)/reset_controls_async.log \
+	        || { echo "fault case: $$register is not in the table of $(FAULTS)/reset_controls_async.log"; exit 1; }; \
 	    done
 
 # Tables of the integration notes, from a routed design (TABLE_ROUTE), the
