@@ -57,8 +57,8 @@ they are answered from a copy of the status words.
 
 The sequencer runs the program from the instruction buffer. MAC instructions
 take data from the DRAM stream (MACD) or from the operand buffer (MACO) and
-weights from the weight buffer, and STORE moves the 32 accumulators through a
-1024-bit store register into one row of the result buffer.
+weights from the weight buffer, and STORE moves the 32 accumulators through
+one of two 1024-bit store registers into one row of the result buffer.
 
 Clocks and modes
 ----------------
@@ -677,7 +677,7 @@ used by the flow's queries.
    * - ``u_result_buffer``
      - ``result_buffer``
      - ``core_clk``
-     - four ``sram_64x256``, the store register, the read port
+     - four ``sram_64x256``, two store registers, the read port
    * - ``u_status_counters``
      - ``status_counters``
      - ``core_clk``
@@ -921,8 +921,8 @@ the routed database, so we expected about +30 ps routed at SS. Sign-off read
 slower than its view would take about 24 ps of that. If the weight read to
 multiply class fails after routing, the fallback is a register on the weight
 word, which adds one core cycle to the MAC pipeline
-(0.83 ns of latency, no change to the burst rate, one more stage in the
-token's busy term and in the model's store timing). It is not needed unless
+(0.83 ns of latency, no change to the burst rate, one more cycle in which a
+store is owed). It is not needed unless
 a routed run shows it.
 
 Bounds that count core cycles are derived again at 833 ps:
@@ -1329,7 +1329,7 @@ signal                 dir  meaning
 =====================  ===  ===================================================
 
 Macro m holds accumulators 8m to 8m+7 of every vector. A read wins over a
-store, which waits in the store register. The return FIFO entry takes its tag
+store, which waits in its store register. The return FIFO entry takes its tag
 and write pointer with the macro read and its eight code words one core cycle
 later (derivation (c) shows why this is safe).
 
@@ -1454,13 +1454,33 @@ three cycles of refetch, so no stream burst may arrive in that time. The
 program counter wraps modulo 256 if the program has no FINISH, and the loop
 counter is cleared at every start.
 
+An LDW writes each weight row in the cycle after its word is taken, so its
+last row is written after it retires, while the next instruction may already
+read. With 32 lanes the MAC reads the weights in the cycle it takes a word,
+so a MACO read or a MACD's first word whose weight row lies in the bank of
+that last row waits out the write cycle. A MACO just waits a cycle. A stream
+word cannot wait, so a MACD burst that arrives in that cycle is dropped and
+counted, which stream reads 8 CK apart never cause. With fewer lanes the MAC
+reads behind its word queue, so an LDW takes its first burst only when the
+queue holds no word that still reads weights, and drops it otherwise. No
+weight read therefore meets a weight write in one bank, and no MAC read takes
+a row before the LDW that loads it has written it.
+
 STORE hands a token to the MAC array. The token rides with the second word of
 the last burst accepted before the STORE, or goes alone when no word is
 owed, so it copies and clears the accumulators exactly between the bursts of
-the instructions before and after it. STORE issues only when no token is
-pending or in flight and the store register is empty. FINISH waits until the
-token, the store register and any open burst have cleared, so ``done``
-means that every result is in the result macros.
+the instructions before and after it. A store is owed from the STORE's issue
+until the macro write of its vector, and a STORE issues while fewer than two
+are owed. The result buffer has two store registers, loaded in turn and
+written in the same order, so the stores owed always find room and a STORE
+does not wait for the previous token to leave the MAC pipeline. FINISH waits
+until no store is owed and no burst is open, so ``done`` means that every
+result is in the result macros.
+
+A start of the half whose burst the instruction writer is collecting or
+writing waits until that write ends, at most the second word's arrival plus
+nine core cycles, and then runs the half, or is refused if the write left it
+marked bad. A start that arrives while another waits is refused.
 
 ``last_cycles`` counts from issue to retirement, both cycles included, so a
 MACO of 512 bursts at full rate gives 1,024. The clear command zeroes
@@ -1472,9 +1492,9 @@ Requests that meet
 
 A host operand write wins over a MACO read of the operand buffer, because a
 front cannot be stalled, and the MACO waits. A result read wins over a store,
-because the read has a fixed launch edge. The store then waits in the 1024-bit
-store register, so the accumulators are free for the next burst. A second
-STORE waits while that register is still full. The interface document,
+because the read has a fixed launch edge. The store then waits in its
+1024-bit store register, so the accumulators are free for the next burst. A
+STORE waits while two stores are owed. The interface document,
 section Requests that meet, gives every outcome.
 
 A status read is an RD with MPR enabled on page 3. The decoder schedules it
@@ -1692,7 +1712,7 @@ limit                                        16.00       16.00
 ===========================================  ==========  ===========
 
 The router's output register doubles as the MAC operand register. The STORE
-token travels with the last word, so the store register loads the sums in the
+token travels with the last word, so a store register loads the sums in the
 same cycle in which the accumulators would take them, and it keeps the
 accumulators free while a result read holds the macros.
 
