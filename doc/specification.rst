@@ -1739,7 +1739,7 @@ item                                   value
 rows read                              1,024 operand, 1,024 weight
 ``last_cycles``, issue to retirement   1,024 + F
 cycles a burst                         2.0 + F / 512
-limit                                  2.1, F at most 51
+limit                                  2.0, F = 0
 =====================================  ===========================
 
 F counts the cycles in which no row is read, because a host operand write
