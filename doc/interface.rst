@@ -279,7 +279,8 @@ until it is 0 (issuing another REF if the first was captured less than 9.7 ns
 after the last lane word of either front, which is 0.5 ns and eleven core
 cycles), and sends again every write and stream read since the last REF before
 the pair. When an LDW or MACD was running it resets the core, writes the
-configuration again, reloads any half marked bad and starts the program again,
+configuration again, reloads any half that was marked bad before the reset
+(status word 0) and starts the program again,
 because the counters do not tell which stream reads were lost. A pair while
 the core or ``phy_clk`` side is in reset, or up to 5.83 ns after that reset
 rises, is lost without a count and its bursts are dropped and counted in
@@ -548,6 +549,7 @@ word  bits       field
 5     63..48     ``config_dropped``
 6     15..0      ``stream_dropped``
 6     31..16     ``resyncs``: times the router entered resynchronization
+                 (leaving a core reset is not counted)
 6     47..32     ``ref_mismatches``: REF checks that found a queue not empty
 6     63..48     ``late_results``
 7     63..0      0
@@ -581,7 +583,8 @@ every in-reset indication has crossed to the other clocks.
 What a reset of one domain alone does:
 
 * ``core_rst_n``: sequencer, registers, counters, accumulators and queues
-  return to their reset values; the memories keep their contents. Lane words
+  return to their reset values; the memories keep their contents. The half
+  bad marks and the result vectors' bad flags are cleared too. Lane words
   and descriptors that arrive during the reset are discarded. On release the
   router drops bursts and descriptors until the next REF with both fronts
   idle. Result reads due during the reset are late, and a result burst is

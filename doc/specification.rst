@@ -575,8 +575,8 @@ packet is not always safe to send twice (a second start is refused and sets
 checks ``done`` and ``running`` first. A running LDW or MACD that lost stream
 bursts keeps waiting for them, and the counters do not tell which stream reads
 were lost, so the host resets the core, writes the configuration again (a core
-reset returns the registers to their reset values), reloads any half that is
-marked bad, and starts the program again.
+reset returns the registers to their reset values), reloads any half that was
+marked bad before the reset (status word 0), and starts the program again.
 
 A front resynchronizes when any of its lanes is in reset, after an overrun,
 after an unpaired marker and after a core reset. A lane overruns when its
