@@ -365,12 +365,14 @@ Registers (op 1):
      - ``[5:0]`` RL in CK, 24 to 63
      - 24
 
-Other addresses are ignored. A ``read_latency`` below 24 is rejected: the
+Other addresses are ignored, and so are the bits of a value outside its
+fields. RL is ``value[5:0]``. A ``read_latency`` below 24 is rejected: the
 register keeps its value and the sticky flag ``rl_rejected`` is set.
 
 **Start** (op 2) starts the sequencer at instruction 0 of the given half and
 clears ``done``. It is refused, and sets the sticky flag ``start_refused``, if
 the sequencer is running or the half is marked bad.
+It does not clear the accumulators.
 
 **Clear** (op 3) clears every sticky flag and every counter on both clocks,
 ``last_cycles`` and ``last_bursts`` included. It does not change the half bad
@@ -397,6 +399,7 @@ opcode       name    action
 0x0          NOP     none
 0x1          LDW     take the next ``count`` stream bursts as weights: burst n fills
                      weight rows ``(wbase + 2n)`` and ``(wbase + 2n + 1) mod 1024``
+                     with its bytes 0 to 31 and 32 to 63
 0x2          MACD    multiply-accumulate the next ``count`` stream bursts
 0x3          MACO    multiply-accumulate ``count`` bursts from the operand buffer
 0x4          STORE   write the accumulators to result vector ``vector`` and clear them
@@ -407,9 +410,10 @@ other                treated as NOP
 
 Fields: ``[63:60]`` opcode, ``[59:44]`` count, ``[41:32]`` wbase,
 ``[31:24]`` obase, ``[21:16]`` vector, ``[7:0]`` target. A count of 0 retires
-at once. LOOP uses one counter, so loops do not nest: LOOP with ``count`` c
-runs the body c + 1 times, and the counter is loaded when the LOOP is reached
-with the counter at zero.
+in its issue cycle (``last_cycles`` 1, ``last_bursts`` 0). An LDW of count 0
+first waits for a stream burst that is still open. LOOP uses one counter, so
+loops do not nest: LOOP with ``count`` c runs the body c + 1 times, and the
+counter is loaded when the LOOP is reached with the counter at zero.
 
 **Multiply-accumulate.** There are 32 signed INT32 accumulators that wrap
 modulo 2^32. For burst n of a MACD or MACO (n = 0..count-1), byte k of the
@@ -435,6 +439,10 @@ is dropped and counted in ``stream_dropped``. A stream burst that a reset
 cuts in half is closed as poisoned, so the vector it reaches is marked bad. A poisoned
 stream burst is still used: under MACD it marks the next stored vector bad,
 under LDW it sets ``poison_weights``.
+
+The first stream burst of a program may reach the lanes 40 ns after the last
+lane word of the start packet, plus the time of the instructions before the
+first LDW or MACD.
 
 **Operand writes.** An operand window burst b writes operand rows 2b and
 2b+1 (bytes 0..31 and 32..63 of the burst). A poisoned operand burst is
@@ -528,7 +536,8 @@ word  bits       field
 0     13         ``start_refused``
 0     14         ``result_late``
 0     15         ``resync``: the router is dropping until the next REF
-0     23..16     program counter
+0     23..16     index of the instruction being executed, or of the FINISH
+                 that stopped the program
 0     29..24     RL in use on the ``phy_clk`` side
 1     31..0      ``last_cycles``
 1     63..32     ``last_bursts``
