@@ -500,10 +500,10 @@ reset intervenes.
 them, and the engine then answers by these rules:
 
 * A result or status read whose first CK is still taken by the burst of an
-  earlier read, answered or not, is not answered.
+  earlier read that was started, answered or late, is not answered.
 * The entry of a result read that was not answered is dropped one
   ``phy_clk`` cycle after its launch edge, so a result read whose launch edge
-  is that next edge is not answered either.
+  is that next edge may be answered or not.
 * At most four result reads wait in the core for the result buffer. A result
   read issued while four are waiting is lost and is not answered.
 
