@@ -20,6 +20,7 @@ EQUIVALENCE_FILES = tools/eqcheck/run.sh tools/eqcheck/rtl.yaml tools/eqcheck/la
 # Simulator, for the testbench targets
 SIMULATE = poppy sim
 SIMULATE_LANES24 = $(SIMULATE) --top icefall_ndp_tb -DBENCH_LANES=24
+SIMULATE_LANES32 = $(SIMULATE) --top icefall_ndp_tb -DBENCH_LANES=32
 
 # Changed registers of a functional ECO: work folder, released netlist,
 # patched netlist, output folder (THREADS, BUDGET_S, CLOCKS, LIB_FILES)
