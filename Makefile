@@ -60,7 +60,7 @@ export LIB_FILES_FAST
 export SDC_SHIFT = $(SDC_shift)
 
 .PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff pin_order \
-    spare_picture bench_lanes24
+    spare_picture bench_variants
 all: place
 
 # Stamp of a stage: hashes of the files in $(1) and the words in $(2). The
@@ -273,28 +273,31 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 	    RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/$(DESIGN).v $(SYNTH)/hints
 	@touch $@
 
-# Testbench at 24 MAC lanes, which sign-off does not run: the sequencer
-# sections at both core clocks, and MACD then LDW also with stream reads
-# 4 CK apart
-LANES24 = $(BUILD)/bench_lanes24
-LANES24_RUNS = store_pairs ldw_then_mac macd_then_ldw macd_then_ldw+stream_ck=4 start_after_write
-LANES24_SEED ?= 1
-bench_lanes24:
-	@mkdir -p $(LANES24)
+# Testbench runs that sign-off does not make: the sequencer sections at 24
+# MAC lanes at both core clocks, and at 32 lanes at 1.0 GHz, where a start
+# after an instruction write meets the writer; MACD then LDW also with
+# stream reads 4 CK apart
+VARIANTS = $(BUILD)/bench_variants
+VARIANT_RUNS = store_pairs ldw_then_mac macd_then_ldw macd_then_ldw+stream_ck=4 start_after_write
+VARIANT_SEED ?= 1
+bench_variants:
+	@mkdir -p $(VARIANTS)
 	@python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]["files"]; \
 	    print("\n".join([f for f in b if f.startswith("tb/models/")] + d["files"] + [f for f in b if not f.startswith("tb/models/")]))' \
-	    > $(LANES24)/files.f
-	@status=0; for period in 0.833 1.0; do for run in $(LANES24_RUNS); do \
-	    log=$(LANES24)/$$run-$$period.log; \
-	    $(SIMULATE_LANES24) -f $(LANES24)/files.f +test=$${run%%+*} $$(echo $$run | grep -o '+.*') \
-	        +seed=$(LANES24_SEED) +period_ns=$$period > $$log 2>&1 && tail -1 $$log | grep -q '^BENCH PASS' \
-	        && echo "LANES=24 $$run at $$period ns: pass" || { echo "LANES=24 $$run at $$period ns: FAIL, see $$log"; status=1; }; \
+	    > $(VARIANTS)/files.f
+	@status=0; for variant in 24:0.833 24:1.0 32:1.0; do lanes=$${variant%%:*}; period=$${variant##*:}; \
+	    for run in $(VARIANT_RUNS); do \
+	    log=$(VARIANTS)/lanes$$lanes-$$run-$$period.log; \
+	    simulate="$(SIMULATE_LANES24)"; test $$lanes = 32 && simulate="$(SIMULATE_LANES32)"; \
+	    $$simulate -f $(VARIANTS)/files.f +test=$${run%%+*} $$(echo $$run | grep -o '+.*') \
+	        +seed=$(VARIANT_SEED) +period_ns=$$period > $$log 2>&1 && tail -1 $$log | grep -q '^BENCH PASS' \
+	        && echo "LANES=$$lanes $$run at $$period ns: pass" || { echo "LANES=$$lanes $$run at $$period ns: FAIL, see $$log"; status=1; }; \
 	    done; done; exit $$status
 
 # Landing check: the flow through placement with its checks, then equivalence
 ci:
 	scripts/ci_signoff.sh function
-	$(MAKE) bench_lanes24
+	$(MAKE) bench_variants
 	$(MAKE) place equivalence
 	@cat $(PLACE)/summary_func.txt
 	scripts/ci_signoff.sh early $(PLACE)/placed.def
