@@ -273,19 +273,20 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 	    RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/$(DESIGN).v $(SYNTH)/hints
 	@touch $@
 
-# Testbench runs that sign-off does not make: the sequencer sections at 24
-# MAC lanes at both core clocks, and at 32 lanes at 1.0 GHz, where a start
-# after an instruction write meets the writer; MACD then LDW also with
-# stream reads 4 CK apart
+# Testbench runs that sign-off does not make: the sequencer sections with
+# the bench assertions bound into the weight and result buffers (sign-off's
+# bench must not reach inside the design), at 24 and 32 MAC lanes and at
+# both core clocks. A start after an instruction write meets the writer at
+# 1.0 GHz, and MACD then LDW also runs with stream reads 4 CK apart.
 VARIANTS = $(BUILD)/bench_variants
 VARIANT_RUNS = store_pairs ldw_then_mac macd_then_ldw macd_then_ldw+stream_ck=4 start_after_write
 VARIANT_SEED ?= 1
 bench_variants:
 	@mkdir -p $(VARIANTS)
 	@python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]["files"]; \
-	    print("\n".join([f for f in b if f.startswith("tb/models/")] + d["files"] + [f for f in b if not f.startswith("tb/models/")]))' \
+	    print("\n".join([f for f in b if f.startswith("tb/models/")] + d["files"] + [f for f in b if not f.startswith("tb/models/")] + ["tb/icefall_ndp_checks.sv"]))' \
 	    > $(VARIANTS)/files.f
-	@status=0; for variant in 24:0.833 24:1.0 32:1.0; do lanes=$${variant%%:*}; period=$${variant##*:}; \
+	@status=0; for variant in 24:0.833 24:1.0 32:0.833 32:1.0; do lanes=$${variant%%:*}; period=$${variant##*:}; \
 	    for run in $(VARIANT_RUNS); do \
 	    log=$(VARIANTS)/lanes$$lanes-$$run-$$period.log; \
 	    simulate="$(SIMULATE_LANES24)"; test $$lanes = 32 && simulate="$(SIMULATE_LANES32)"; \

@@ -169,8 +169,7 @@
       "model/icefall_ndp_model_pkg.sv",
       "tb/icefall_ndp_if.sv",
       "tb/icefall_ndp_bench_pkg.sv",
-      "tb/icefall_ndp_tb.sv",
-      "tb/icefall_ndp_checks.sv"
+      "tb/icefall_ndp_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1743,10 +1743,18 @@ limit                                  2.0, F = 0
 =====================================  ===========================
 
 F counts the cycles in which no row is read, because a host operand write
-takes the bank or a stream burst is still open. Consecutive weight rows lie in
-consecutive banks, so weight reads never meet. The workload run reports the
-figure as ``FIGURE burst_cycles``. The DRAM stream runs at the full lane rate,
-one burst every 2.5 ns, which a MACD takes in two core cycles (1.67 ns).
+takes the bank, a stream burst is still open or an LDW's last weight row is
+being written in the bank of the MACO's first. Consecutive weight rows lie in
+consecutive banks, so the MACO's own weight reads never meet. A MACO that
+follows an LDW or a MACD issues in the cycle after the first word of that
+instruction's last burst. The second word comes one or two cycles after the
+first, the MACO reads its first rows in the cycle after the second word, and
+one cycle later still after an LDW whose last row lies in the bank of the
+MACO's first. At 32 lanes F is therefore at most 2 core cycles after a MACD
+and at most 3 after an LDW. The workload run
+reports the figure as ``FIGURE burst_cycles``. A MACD takes a stream burst in
+two core cycles (1.67 ns), well inside the 5 ns that DDR4 leaves between
+reads of the stream window's one bank.
 
 The MAC has 32 lanes (``LANES = 32``), the most the requirements allow. Below
 32 lanes a burst no longer splits into two 32-byte words that line up with
@@ -1754,7 +1762,9 @@ the 32 accumulators, so the MAC needs a word queue and a step register, and
 these cost more than the multipliers saved. A trial synthesis at 24 lanes
 was larger (72,943 cells against 67,156), its latency was about 1 ns longer
 at 1.0 GHz and a burst took three cycles (see the run record "Sizing: the MAC
-lane count"). The RTL keeps the parameter, but only 32 is verified.
+lane count"). The RTL keeps the parameter, and the testbench runs the
+sequencer's sections at 24 lanes too. There a MACO of n bursts gives
+``last_cycles`` 3n - 2 + F for n of 2 or more, and 2 for one burst.
 
 (f) When a configuration change takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
