@@ -166,16 +166,13 @@ A reset discards the bursts and descriptors that are in flight and those that
 follow until the REF. The interface document, section Resets, lists what
 each reset clears.
 
-Release 1.5 changes two things that the chip sees. The core takes its reset
-two ``core_clk`` cycles later than in release 1.4, and only while
-``core_clk`` runs, which the reset table already required. A result burst
-that a core reset meets is now finished in full or counted late, never cut.
-Both fixes are made in metal on release 1.4's database, so the pins, the
-pin order, the LEF abstract and the constraints stay as they are, and the
-timing models are written again from the fixed database. ``core_rst_n`` now
-ends at the data pin of a ``core_clk`` flop instead of two asynchronous
-clears, under the same one-cycle bound. It stays an asynchronous input, and
-the chip times nothing on it.
+The core takes its reset at the third ``core_clk`` edge after
+``core_rst_n`` falls, and only while ``core_clk`` runs, which the reset table
+requires anyway. A result burst that a core reset meets is finished in full
+or counted late, never cut. ``core_rst_n`` ends at the data pin of a
+``core_clk`` flop, the first stage of the core's reset synchronizer, under a
+one-cycle bound. It is an asynchronous input, and the chip times nothing on
+it.
 
 What the host must do
 ---------------------
@@ -195,10 +192,12 @@ engine drops what it cannot use and counts it in its status words.
 * Set RL from 24 to 63 CK. RL is counted at the DDR4 pins and includes the
   PHY's four CK of command latency and two CK of result latency.
 * Issue at most one read every 4 CK.
-* Stream bursts may run back to back, one every 2.5 ns, across instruction
-  boundaries. The exception is a taken LOOP, after which the sequencer needs
-  about three core cycles to fetch again. Leave one burst slot free (5 ns
-  from the previous stream burst) for the first stream burst after it.
+* Keep stream reads at least 8 CK (5 ns) apart, as DDR4's tCCD_L requires
+  for the stream window's one bank, and leave more room where instructions
+  other than LDW and MACD stand between two of them: one more 8 CK slot for
+  each STORE after the second in a row, for each four other instructions
+  after the fourth, and for a MACO, whose own time comes on top. The
+  interface document, section Instructions, gives the rule.
 
 The configuration window starts at bank 15, row 0x3FFFF. The window and
 register details are in the interface document.
@@ -404,9 +403,8 @@ the phase that gave it and the spread between the phases.
 
 .. include:: tables/latency.rst
 
-The table is the measurement of release 1.3 (run ``grade-final``). The
-testbench rounds the core half period to whole picoseconds, so it ran
-``core_clk`` at 834 ps. Release 1.2 measured 10.99 ns at 1.0 GHz.
+The table is the measurement of the run that it names, with ``core_clk``
+at 833 ps.
 
 Power
 -----
@@ -492,10 +490,9 @@ alone (specification, section "Spare cells"). They are named
 ``spare_<cluster>_<group>_<kind>_<n>``, the holders
 ``spare_<cluster>_<group>_hold_<k>`` on nets ``..._low``. Every unused spare
 input is tied low and every unused output is open, so an unused spare drives
-no net of the design, takes no clock and sits in no scan chain. Release 1.5
-uses a few of them for the fix of review row S3. A used spare keeps its
-``spare_*`` name and drives a net of the design, and the patch's map names
-every one (eight gates, listed in the run record of release 1.5). The spares count in the
+no net of the design, takes no clock and sits in no scan chain. None is
+used. A spare that a later fix uses keeps its ``spare_*`` name and drives a
+net of the design, and that fix's map names every one. The spares count in the
 placed cells, the area and the leakage (3.9 uW at the slow corner), and the
 unused ones add no arc, load or pin to the timing models and the LEF
 abstract. A chip-level check that looks

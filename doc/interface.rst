@@ -370,9 +370,12 @@ fields. RL is ``value[5:0]``. A ``read_latency`` below 24 is rejected: the
 register keeps its value and the sticky flag ``rl_rejected`` is set.
 
 **Start** (op 2) starts the sequencer at instruction 0 of the given half and
-clears ``done``. It is refused, and sets the sticky flag ``start_refused``, if
-the sequencer is running or the half is marked bad.
-It does not clear the accumulators.
+clears ``done``. It does not clear the accumulators. A start of the half
+whose instruction burst is being collected or written waits until that write
+ends, at most nine core cycles after the burst's second word reaches the
+core, and then takes effect. A start is refused, and sets the sticky flag
+``start_refused``, if the sequencer is running, another start is waiting, or
+the half is marked bad when the start would take effect.
 
 **Clear** (op 3) clears every sticky flag and every counter on both clocks,
 ``last_cycles`` and ``last_bursts`` included. It does not change the half bad
@@ -430,12 +433,18 @@ the 1024-bit vector. The vector's bad flag is set if any burst accumulated
 into it was poisoned, or if ``poison_weights`` or ``poison_operands`` is set,
 and cleared otherwise.
 
-**Stream bursts.** Stream bursts are taken back to back across instruction
-boundaries: an LDW or MACD followed by another LDW, MACD or STORE takes DRAM
-bursts every 2.5 ns without a gap (after a taken LOOP the sequencer needs
-about three cycles to fetch again, so no stream burst may arrive in that
-window). A stream burst that arrives while no LDW or MACD is waiting for one
-is dropped and counted in ``stream_dropped``. A stream burst that a reset
+**Stream bursts.** The stream window is one bank, so DDR4 spaces its reads
+at least tCCD_L apart, 8 CK (5 ns) at DDR4-3200. At that spacing every
+stream burst is taken, at 24 and 32 MAC lanes and at a core clock of 833 ps
+or 1.0 ns, from one LDW or MACD to the next. A taken LOOP may stand between
+them, or up to four other instructions (a STORE, a NOP, a LOOP that falls
+through, an instruction of count 0), of which at most two are STOREs. Each
+further STORE, and each further four other instructions, need the next
+stream read one slot of 8 CK later. A MACO between them needs its own time
+(its ``last_cycles`` in core cycles) and one slot more. A stream burst that
+arrives while no LDW or MACD is waiting for one, or closer than these rules
+allow, can be dropped. It is counted in ``stream_dropped``, and the LDW or
+MACD that needed it waits for another burst. A stream burst that a reset
 cuts in half is closed as poisoned, so the vector it reaches is marked bad. A poisoned
 stream burst is still used: under MACD it marks the next stored vector bad,
 under LDW it sets ``poison_weights``.
@@ -605,7 +614,9 @@ What a reset of one domain alone does:
   the next REF.
 * ``host_rst_n`` or ``dram_rst_n``: that front's lane buffers, aligner and
   queue drop their words; the router drops the front's bursts and all
-  descriptors until the next REF with both fronts idle.
+  descriptors until the next REF with both fronts idle. A burst that the
+  reset cuts on some lanes may also count once in ``host_unpaired`` or
+  ``dram_unpaired``.
 
 In every case no burst is paired with a command other than its own. The
 bursts and descriptors in flight when a reset starts, and those until the
@@ -614,8 +625,7 @@ next REF, are lost and counted where listed above.
 **When a core reset acts.** The core takes ``core_rst_n`` at the third
 ``core_clk`` edge after it falls, 1.67 to 3.38 ns after the pin. The
 ``phy_clk`` side treats the core as in reset after a ``phy_clk`` edge F that
-comes 2.08 to 5.70 ns after the pin. Release 1.4 took the reset at the first
-core edge, within 1.67 ns, with F 1.25 to 3.98 ns after the pin. Until the
+comes 2.08 to 5.70 ns after the pin. Until the
 core takes the reset it runs as usual, so a write into a memory that
 completes in that time stands. Only ``core_clk`` edges move the reset: with
 ``core_clk`` stopped, ``core_rst_n`` resets nothing and the ``phy_clk`` side
@@ -631,8 +641,7 @@ core reset does not clear. A burst that started at or before F finishes with
 both (or all three) cycles valid and the read's data. Counted from the fall
 of ``core_rst_n`` at the pin, a read whose launch edge is at most 2.08 ns
 later is answered, one more than 5.70 ns later is late, and for one in
-between the order is free. In release 1.4 a burst that started at F itself
-was cut, with ``res_valid`` 11 and then 00 and no late count. Status reads
+between the order is free. Status reads
 do not depend on the core and are answered from the ``phy_clk`` copy as
 usual.
 
@@ -644,13 +653,21 @@ meeting                                outcome
 =====================================  ==========================================
 host operand write and MACO read of    the write wins; the MACO waits one cycle a
 the operand buffer                     row
-result read and STORE on the result    the read wins; the store waits in its own
-buffer                                 register, and the next STORE waits if that
-                                       register is still full
-weight load and MAC read of one        cannot meet: the sequencer runs one
-weight bank                            instruction at a time
+result read and STORE on the result    the read wins; the store waits in one of
+buffer                                 two store registers, and a STORE waits
+                                       while two stores are owed (issued and not
+                                       yet written to the result macros)
+weight write of an LDW's last row and  never in one cycle: a MACO's read waits a
+the next instruction's weight read in  cycle; a MACD's burst that arrives in
+its bank (32 lanes)                    the write cycle is dropped and counted,
+                                       which 8 CK spacing never causes
+LDW's first burst and weight reads     the burst is dropped and counted until
+still queued in the MAC (24 lanes)     the MAC has read its last weights, which
+                                       the stream-burst spacing never causes
 instruction write and the running      the write is dropped and counted, and the
 half                                   half is marked bad
+start and an instruction burst of the  the start waits until the write ends, then
+same half being collected or written   takes effect or is refused (see "Start")
 configuration change and commands in   see "When a change takes effect"
 flight
 RL change and reads in flight          the new RL applies only once no read is
