@@ -142,3 +142,40 @@ release 1.0 above. The new survivor is a clock gate:
        sees no difference. Static timing would see the half-cycle path. The
        testbench is locked from release 1.2 on, so the miss stands in
        ``tb/pending``.
+
+Release 1.6
+-----------
+
+The sequencer repairs of release 1.6 change the RTL's mutation sites, so the
+draw of 30 mutants differs from release 1.5's. On the RTL of commit 8b449b1
+the analysis catches 27 of 30 and 18 of 20 in control logic (CI's sign-off
+steps, ``scripts/ci_signoff.sh function``, on commit 859c8a1).
+Survivors 13 and 17 are those above, and 106 is the former 105 under its
+new number (the same ``any_present`` term of the host aligner). The two new
+survivors change a counter only while it is not used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - 1 (all)
+     - bit 2 of ``u_instruction_buffer.write_word`` forced to 1 on its hold
+       path, the one taken while the writer is not writing
+       (``rtl/instruction_buffer.sv`` line 77)
+     - survives, and no test can catch it. The counter addresses the macro
+       and selects the burst word only while ``writing`` is set, and the end
+       of every collected burst loads it with 0 before the write starts, so
+       the value it holds while idle never reaches a pin or a register.
+   * - 100 (control)
+     - bit 2 of ``u_config_registers.apply_word`` forced to 0 on its hold
+       path, the one taken while no packet is being applied
+       (``rtl/config_registers.sv`` line 68)
+     - survives, and no test can catch it. Every use of the applied word is
+       qualified by ``applying``, and the end of every collected packet loads
+       the counter with 0 before applying starts.
+
+The sign-off tool could not try these for equivalence (the design holds a
+memory cell that its prover cannot model), so both rest on the reading
+above.
