@@ -779,3 +779,62 @@ reset check of row S9).
      - the specification's derivation; 64 ns still covers the longest need
        (10.1 ns)
 
+
+Release 1.6: the sequencer's function
+-------------------------------------
+
+Three faults of the sequencer that a host following the interface document
+could reach were found in release 1.5's RTL by running concrete programs
+against the document's rules. Release 1.6 repairs them in the RTL and is
+laid out again (specification, sections "Sequencer" and "Requests that
+meet"). Each test below fails on release 1.5's RTL and passes on release
+1.6's (run record "Release 1.6").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 35 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S17
+     - An LDW retires at the first word of its last burst, and its last row
+       is written two or three cycles later. At 32 lanes a MACO right after
+       it, or a MACD whose first word arrives in that cycle, reads a weight
+       row in the bank being written, and the weight buffer gives the bank to
+       the write, so the MAC takes another row. At 24 lanes the MAC reads
+       behind its word queue, and an LDW right after a MACD writes its first
+       row while the MAC still reads the MACD's last ones.
+     - serious
+     - At 32 lanes a MACO read or a MACD first word in the bank of the LDW's
+       last row waits out its write cycle (the MACD's burst is dropped and
+       counted, which 8 CK spacing never causes). At 24 lanes an LDW takes
+       its first burst only when the MAC has no weight read left.
+     - ``test=ldw_then_mac`` (32 lanes), ``make bench_variants``
+       (``macd_then_ldw`` at 24 lanes, 4 CK), the weight-meeting assertion
+   * - S18
+     - A STORE waited for the previous STORE's token to leave the MAC
+       pipeline and for the store register to be written. Between one-burst
+       MACDs that wait was longer than the stream-burst interval at 24 lanes
+       and 1.0 GHz with stream reads 8 CK apart, and at 32 lanes with 4 CK,
+       so the next MACD issued after its burst had arrived, the burst was
+       dropped and the program hung.
+     - serious
+     - Two store registers, loaded in turn, and a STORE issues while fewer
+       than two stores are owed from issue to macro write.
+     - ``test=store_pairs`` (32 lanes, 4 CK), ``make bench_variants``
+       (24 lanes at 1.0 GHz, 8 CK), the store-register assertion
+   * - S19
+     - A start of the half whose instruction burst is still being collected
+       or written took effect at once. The writer then stopped, marked the
+       half bad and counted a dropped burst, and the program ran on a half
+       that was partly old.
+     - serious
+     - The start waits until the writer ends that burst, then takes effect
+       or is refused if the half is bad. A start that comes while one waits
+       is refused.
+     - ``test=start_after_write`` (a start in each of words 0 to 3 of a
+       packet 8 CK after the instruction write), at 1.0 GHz in ``make
+       bench_variants``
