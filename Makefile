@@ -380,6 +380,13 @@ check_spares: $(CHECK_ROUTE)/final.def
 	@$(SPARE_DESIGN) $(LAYOUT) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; status=$$?; \
 	    $(call show_check,$(CHECKS)/spares.log,^Spare cells); exit $$status
 
+# Length of the phy_clk trunk from the root to each spine (a report)
+.PHONY: phy_trunk
+phy_trunk: $(CHECK_ROUTE)/final.def
+	@mkdir -p $(CHECKS)
+	@INPUT_DB=$(abspath $(CHECK_ROUTE))/final.odb $(LAYOUT) scripts/phy_trunk.tcl > $(CHECKS)/phy_trunk.log 2>&1; status=$$?; \
+	    sed -n '/^spine/,$$p' $(CHECKS)/phy_trunk.log; exit $$status
+
 # Setup and hold slack at the res_valid ports (a report, not a check)
 .PHONY: port_slack
 port_slack: $(CHECK_ROUTE)/final.def

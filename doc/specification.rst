@@ -124,8 +124,10 @@ builder, which gave it four buffer levels and 50-sink leaves with 170 ps
 slews even with the domain packed into its region. Its 2,175 sinks lie in
 the PHY region, 152 by 34 um. A BUFx24 root stands beside the mux at the
 pin and drives a trunk to eight BUFx16f spines, each at the centre of one
-eighth of the sinks taken west to east (272 each). The trunk runs up to
-90 um, so it is routed on M6 and M7 at twice the width and spacing. Under
+eighth of the sinks taken west to east (272 each). The farthest spine is
+101 um from the root (Manhattan), and the trunk has 157 um of wire in all on
+the routed layout of release 1.6 (``scripts/phy_trunk.tcl``), so it is routed
+on M6 and M7 at twice the width and spacing. Under
 each spine the tree builder makes leaf clusters of at most 24 sinks within
 20 um, about 12 BUFx12f leaves a spine. That is three buffer levels after
 the mux. On the routed layout at SS with derates, the stages of the latest
