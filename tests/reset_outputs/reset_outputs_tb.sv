@@ -118,7 +118,7 @@ module reset_outputs_tb;
     dut.stream_next_valid, dut.stream_word_valid, dut.router_resync,
     dut.start_valid, dut.clear_valid, dut.fetch_valid, dut.operand_read_valid,
     dut.weight_write_valid, dut.mac_issue_valid, dut.mac_token_valid, dut.mac_ready,
-    dut.mac_token_busy, dut.store_full, dut.store_valid, dut.buffer_read_valid,
+    dut.mac_reads_pending, dut.store_written, dut.store_valid, dut.buffer_read_valid, dut.writer_busy,
     dut.running, dut.done, dut.event_config_dropped, dut.event_poison_config,
     dut.event_rl_rejected, dut.event_start_refused, dut.event_stream_dropped,
     dut.u_descriptor_fifo.read_pointer_gray, dut.u_result_read_fifo.read_pointer_gray,
