@@ -261,10 +261,19 @@ module mac_array #(
     assign ready = 32'(count) + 32'(word_valid) <= DEPTH - 2;
 
     // A step can read the weights in the next cycle only if the queue keeps
-    // an entry or takes one now, or if a word is issued in this cycle; the
+    // a word or takes one now, or if a word is issued in this cycle; the
     // sequencer issues none in the cycle an LDW takes a first word, which is
-    // when it asks.
-    assign reads_pending = kept + 3'(push) != 3'd0;
+    // when it asks. A token alone reads nothing.
+    logic words_kept;
+
+    always_comb begin
+      words_kept = 1'b0;
+      for (int i = 0; i < DEPTH; i++)
+        if (count > 3'(i) && entry_word[i] && !(pop_entry && i == 0))
+          words_kept = 1'b1;
+    end
+
+    assign reads_pending = words_kept || push && word_valid;
 
     // weight reads for the step, rows of word 0 and word 1 of the burst
     logic [9:0] row_low;
