@@ -193,11 +193,10 @@ engine drops what it cannot use and counts it in its status words.
   PHY's four CK of command latency and two CK of result latency.
 * Issue at most one read every 4 CK.
 * Keep stream reads at least 8 CK (5 ns) apart, as DDR4's tCCD_L requires
-  for the stream window's one bank, and leave more room where instructions
-  other than LDW and MACD stand between two of them: one more 8 CK slot for
-  each STORE after the second in a row, for each four other instructions
-  after the fourth, and for a MACO, whose own time comes on top. The
-  interface document, section Instructions, gives the rule.
+  for the stream window's one bank, and leave more room where more than two
+  instructions other than LDW and MACD stand between two of them, or a
+  MACO. The interface document, section Instructions, paragraph Stream
+  bursts, gives the rule.
 
 The configuration window starts at bank 15, row 0x3FFFF. The window and
 register details are in the interface document.
