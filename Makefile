@@ -277,9 +277,10 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 # the bench assertions bound into the weight and result buffers (sign-off's
 # bench must not reach inside the design), at 24 and 32 MAC lanes and at
 # both core clocks. A start after an instruction write meets the writer at
-# 1.0 GHz, and MACD then LDW also runs with stream reads 4 CK apart.
+# 1.0 GHz, and MACD then LDW also runs with stream reads 4 CK apart. The
+# stream rules section holds every stream burst rule at its tightest spacing.
 VARIANTS = $(BUILD)/bench_variants
-VARIANT_RUNS = store_pairs ldw_then_mac macd_then_ldw macd_then_ldw+stream_ck=4 start_after_write
+VARIANT_RUNS = store_pairs ldw_then_mac macd_then_ldw macd_then_ldw+stream_ck=4 start_after_write stream_rules
 VARIANT_SEED ?= 1
 bench_variants:
 	@mkdir -p $(VARIANTS)
