@@ -185,7 +185,7 @@
       "+test=ecc",
       "+test=read_latency",
       "+test=spacing",
-      "+test=store_contention,ldw_then_mac,store_pairs,start_after_write",
+      "+test=store_contention,ldw_then_mac,store_pairs,start_after_write,stream_rules",
       "+test=config_timing"
     ]
   },
