@@ -436,13 +436,13 @@ and cleared otherwise.
 **Stream bursts.** The stream window is one bank, so DDR4 spaces its reads
 at least tCCD_L apart, 8 CK (5 ns) at DDR4-3200. At that spacing every
 stream burst is taken, at 24 and 32 MAC lanes and at a core clock of 833 ps
-or 1.0 ns, from one LDW or MACD to the next. A taken LOOP may stand between
-them, or up to two other instructions (a STORE, a NOP, a LOOP that falls
-through, an instruction of count 0). More of them need the next stream read
-one slot of 8 CK later for every two beyond the first two (one left over
-counts as two), and one slot more for every STORE after the first two
-between them. A MACO between them needs its own time (its
-``last_cycles`` in core cycles) and one slot more. For example, MACD, STORE,
+or 1.0 ns, from one LDW or MACD to the next, with up to two other
+instructions between them (a STORE, a NOP, a LOOP that falls through, an
+instruction of count 0). A taken LOOP counts as two. More of them need the
+next stream read one slot of 8 CK later for every two beyond the first two
+(one left over counts as two), and one slot more for every STORE after the
+first two between them. A MACO between them adds its own time (its
+``last_cycles`` in core cycles) and one slot to what the others need. For example, MACD, STORE,
 NOP, NOP, MACD takes its next stream read 16 CK after the previous one, and
 MACD, STORE, STORE, STORE, MACD 24 CK after it. A stream burst that
 arrives while no LDW or MACD is waiting for one, or closer than these rules
