@@ -280,7 +280,7 @@ $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
 # 1.0 GHz, and MACD then LDW also runs with stream reads 4 CK apart. The
 # stream rules section holds every stream burst rule at its tightest spacing.
 VARIANTS = $(BUILD)/bench_variants
-VARIANT_RUNS = store_pairs ldw_then_mac macd_then_ldw macd_then_ldw+stream_ck=4 start_after_write stream_rules
+VARIANT_RUNS = store_pairs ldw_then_mac macd_then_ldw macd_then_ldw+stream_ck=4 start_after_write stream_rules stream_mixes
 VARIANT_SEED ?= 1
 bench_variants:
 	@mkdir -p $(VARIANTS)

@@ -184,7 +184,7 @@
       "+test=stopped_lanes",
       "+test=ecc",
       "+test=read_latency",
-      "+test=spacing",
+      "+test=spacing,stream_mixes",
       "+test=store_contention,ldw_then_mac,store_pairs,start_after_write,stream_rules",
       "+test=config_timing"
     ]
