@@ -25,8 +25,8 @@ module result_buffer (
 );
 
   // store registers, each gated because it loads once a STORE
-  logic [1023:0] store_register [2];
-  logic [5:0]    store_address [2];
+  logic [1:0][1023:0] store_register;
+  logic [1:0][5:0]    store_address;
   logic [1:0]    store_full;
   logic          load_select;
   logic          write_select;
