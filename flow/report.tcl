@@ -82,16 +82,45 @@ foreach line [split $sdc_text "\n"] {
     }
 }
 
-# Unconstrained endpoints
+# Unconstrained endpoints. The raw core reset enters its synchronizer's
+# first stage at a D pin, which no clock launches, so check_setup lists it
+# although the reset's max-delay bound times it. An endpoint counts as
+# constrained only where such a path with a finite slack reaches it.
 set unconstrained ""
 with_output_to_variable unconstrained {
     check_setup -verbose -unconstrained_endpoints
 }
-if {[string trim $unconstrained] ne ""} {
+set open_endpoints {}
+set bounded_endpoints {}
+foreach line [split $unconstrained "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There *unconstrained endpoint*" $name]} {
+        continue
+    }
+    set pins [get_pins -quiet $name]
+    set bounded 0
+    if {[llength $pins] == 1} {
+        foreach path [find_timing_paths -to $pins -path_delay max] {
+            set slack [get_property $path slack]
+            if {[string is double -strict $slack] && abs($slack) < 1e30} {
+                set bounded 1
+            }
+        }
+    }
+    if {$bounded} {
+        lappend bounded_endpoints $name
+    } else {
+        lappend open_endpoints $name
+    }
+}
+foreach name $bounded_endpoints {
+    puts "endpoint bounded by a max-delay exception only: $name"
+}
+if {[llength $open_endpoints] > 0} {
     set file [open $report_dir/unconstrained_$mode.txt w]
-    puts $file $unconstrained
+    puts $file [join $open_endpoints "\n"]
     close $file
-    lappend failures "unconstrained endpoints, see unconstrained_$mode.txt"
+    lappend failures "[llength $open_endpoints] unconstrained endpoints, see unconstrained_$mode.txt"
 }
 
 # Macros: placed, fixed in place, inside the core, on the grid, apart
