@@ -240,6 +240,7 @@ package icefall_ndp_model_pkg;
     bit        resync_known;
     bit        dropping;
     int        queued_bursts;
+    int        withheld_descriptors;
 
     string log_prefix = "model";
 
@@ -309,6 +310,7 @@ package icefall_ndp_model_pkg;
       resync_known = 0;
       dropping = 1;
       queued_bursts = 0;
+      withheld_descriptors = 0;
     endfunction
 
     function void phy_reset();
@@ -330,6 +332,7 @@ package icefall_ndp_model_pkg;
       resync_known = 0;
       dropping = 1;
       queued_bursts = 0;
+      withheld_descriptors = 0;
     endfunction
 
     // A lane reset drops whatever the front held, and the sequencer may have
@@ -346,6 +349,7 @@ package icefall_ndp_model_pkg;
         result_late_known = 0;
       dropping = 1;
       queued_bursts = 0;
+      withheld_descriptors = 0;
     endfunction
 
     // A core reset that no burst outlives leaves the front and ECC counters at
@@ -418,6 +422,11 @@ package icefall_ndp_model_pkg;
     // the bench calls this once the core has settled after a REF
     function void ref_passed();
     /* verilator no_inline_task */
+      if (withheld_descriptors > 0) begin
+        bump(C_REF_MISMATCHES);
+        counter[C_DESCRIPTORS_DROPPED] = counter[C_DESCRIPTORS_DROPPED] + 16'(withheld_descriptors);
+        withheld_descriptors = 0;
+      end
       resync = 0;
       resync_known = 1;
       dropping = 0;
@@ -428,6 +437,7 @@ package icefall_ndp_model_pkg;
     function void front_unpaired(bit host_front);
     /* verilator no_inline_task */
       bump(host_front ? C_HOST_UNPAIRED : C_DRAM_UNPAIRED);
+      drop_withheld();
       if (!dropping)
         bump(C_RESYNCS);
       dropping = 1;
@@ -441,11 +451,30 @@ package icefall_ndp_model_pkg;
     function void front_overrun(bit host_front);
     /* verilator no_inline_task */
       counter_known[host_front ? C_HOST_OVERRUNS : C_DRAM_OVERRUNS] = 0;
+      drop_withheld();
       if (!dropping)
         bump(C_RESYNCS);
       dropping = 1;
       resync = 1;
       resync_known = 1;
+    endfunction
+
+    // A WR or RD whose burst never comes. Its descriptor waits in the router
+    // queue until the next REF check or resync clears and counts it. The
+    // bench sends no other burst on that front in between, because that
+    // burst would take the waiting descriptor.
+    function void burst_withheld();
+    /* verilator no_inline_task */
+      if (dropping)
+        bump(C_DESCRIPTORS_DROPPED);
+      else
+        withheld_descriptors++;
+    endfunction
+
+    function void drop_withheld();
+    /* verilator no_inline_task */
+      counter[C_DESCRIPTORS_DROPPED] = counter[C_DESCRIPTORS_DROPPED] + 16'(withheld_descriptors);
+      withheld_descriptors = 0;
     endfunction
 
     // a burst that the front discarded; only its descriptor reaches the router
@@ -647,6 +676,7 @@ package icefall_ndp_model_pkg;
         counter[C_DESCRIPTORS_DROPPED] = counter[C_DESCRIPTORS_DROPPED] + 16'(2 + queued_bursts);
         counter[C_BURSTS_DROPPED] = counter[C_BURSTS_DROPPED] + 16'(queued_bursts);
         queued_bursts = 0;
+        drop_withheld();
         if (!dropping)
           bump(C_RESYNCS);
         dropping = 1;
