@@ -571,7 +571,8 @@ word  bits       field
 6     15..0      ``stream_dropped``
 6     31..16     ``resyncs``: times the router entered resynchronization
                  (leaving a core reset is not counted)
-6     47..32     ``ref_mismatches``: REF checks that found a queue not empty
+6     47..32     ``ref_mismatches``: REF checks that found a queue not empty,
+                 as a WR or RD whose burst never came leaves it
 6     63..48     ``late_results``
 7     63..0      0
 ====  =========  ==============================================================
