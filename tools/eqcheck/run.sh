@@ -8,7 +8,9 @@
 #
 # Words: work folder, placed database, synthesized netlist, hints folder of
 # synthesis (with its stages and the clock gates it inferred). The Makefile
-# exports DESIGN, LANES, THREADS, BUDGET_S, CLOCKS, LIB_FILES and RTL_FILES.
+# exports DESIGN, LANES, THREADS, BUDGET_S, CLOCKS, LIB_FILES and RTL_FILES,
+# and EQUIVALENCE_JOBS may name the proofs to run (rtl, layout; both if
+# unset).
 set -euo pipefail
 
 work=$1
@@ -70,7 +72,7 @@ done
 
 cd "$work"
 status=0
-for job in rtl layout; do
+for job in ${EQUIVALENCE_JOBS:-rtl layout}; do
     job_status=0
     eqcheck --config $job.yaml > $job.log 2>&1 || job_status=$?
     echo "equivalence, $job: $(grep -h "Verdict" $job.log || tail -5 $job.log)"
