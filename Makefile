@@ -257,7 +257,7 @@ doc/layout_placed.png: $(PLACE)/placed.odb flow/picture.tcl
 	    openroad -exit flow/picture.tcl > $(PLACE)/picture.log 2>&1 || { tail -10 $(PLACE)/picture.log; exit 1; }
 	convert $(PLACE)/placed_full.png -resize 900x -colors 64 $@
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the synthesized one (and the RTL with EQ_JOBS)
 # The proof's search depends on its thread count: at 3 threads one run found
 # no relation in 15 minutes where 4 and 8 threads proved the same netlists in
 # under four. On release 1.3's netlist 8 threads ran out of time on every
@@ -272,7 +272,7 @@ EQ_JOBS ?= layout
 equivalence: $(EQ)/passed
 
 $(EQ)/passed: $(PLACE)/placed.odb $(SYNTH)/$(DESIGN).v $(EQUIVALENCE_FILES)
-	@echo "equivalence of the placed netlist with the RTL"
+	@echo "equivalence proofs: $(EQ_JOBS)"
 	@DESIGN=$(DESIGN) LANES=$(LANES) THREADS=$(EQ_THREADS) BUDGET_S=$(BUDGET_S) CLOCKS="$(CLOCKS)" \
 	    EQUIVALENCE_JOBS="$(EQ_JOBS)" RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(EQ) $(abspath $(PLACE))/placed.odb $(SYNTH)/$(DESIGN).v $(SYNTH)/hints
 	@touch $@
