@@ -483,8 +483,8 @@ in the block's own sign-off and need nothing from the chip constraints.
 Spare cells
 -----------
 
-From release 1.4 the netlist, the database and the GDS carry 1,924 spare
-cells and 276 tie cells that hold their inputs, for fixes in metal and vias
+The netlist, the database and the GDS carry 1,886 spare cells and 267 tie
+cells that hold their inputs, for fixes in metal and vias
 alone (specification, section "Spare cells"). They are named
 ``spare_<cluster>_<group>_<kind>_<n>``, the holders
 ``spare_<cluster>_<group>_hold_<k>`` on nets ``..._low``. Every unused spare
@@ -492,7 +492,7 @@ input is tied low and every unused output is open, so an unused spare drives
 no net of the design, takes no clock and sits in no scan chain. None is
 used. A spare that a later fix uses keeps its ``spare_*`` name and drives a
 net of the design, and that fix's map names every one. The spares count in the
-placed cells, the area and the leakage (3.9 uW at the slow corner), and the
+placed cells, the area and the leakage (3.8 uW at the slow corner), and the
 unused ones add no arc, load or pin to the timing models and the LEF
 abstract. A chip-level check that looks
 for unloaded outputs or tied inputs sees them under these names. The

@@ -1,14 +1,116 @@
 Icefall-NDP releases
 ====================
 
-Release 1.5 serves the 1.2 GHz part: release 1.4's base layers with review
-rows S3 and S9 fixed in metal and vias. Release 1.4, its base, is signed off
-by ``make signoff`` at commit e6eaf84, and every later ``make signoff``
-rebuilds it as the start of release 1.5 (``make signoff_r14`` signs it off
-alone, and its reset check now fails on it, naming S9's samplers). Release
-1.3, the same function without spare cells, is rebuilt at commit 37641a0,
-and release 1.2 serves the 1.0 GHz part. All have the same outline, pins and
-pin order.
+Release 1.6 serves the 1.2 GHz part: release 1.5's function with three
+faults of the sequencer repaired in the RTL, laid out again from synthesis
+with spare cells as from release 1.4. Release 1.5, release 1.4's base layers
+with review rows S3 and S9 fixed in metal and vias, is built by ``make
+signoff`` at commit 87c82fe, release 1.4 at commit e6eaf84 and release 1.3,
+the same function as release 1.4 without spare cells, at commit 37641a0.
+Release 1.2 serves the 1.0 GHz part. All have the same outline, pins and pin
+order.
+
+Release 1.6
+-----------
+
+Release 1.6 was built by ``make signoff RUN=release16
+SIGNOFF_RUN=signoff-release16 RECORD=--record``: on commit 8312425 from a
+clean checkout with an empty build folder (the flow from synthesis to GDS,
+the hand-off views, the project checks and the whole sign-off run), then on
+commit 34a2567 in the same build folder, which added bench sections and
+documents and reused the unchanged layout stages.
+
+What changed
+~~~~~~~~~~~~
+
+* Review row S17: no MAC weight read meets a weight write. At 32 lanes a
+  MACO read, or a MACD's first word, in the bank of an LDW's last row waits
+  out that row's write cycle (the MACD's burst is dropped and counted, which
+  stream reads 8 CK apart never cause). At 24 lanes an LDW takes its first
+  burst only when the MAC has no word left that reads weights.
+* Review row S18: the result buffer has two store registers, and a STORE
+  issues while fewer than two stores are owed, so a STORE between
+  one-burst MACDs no longer holds the next MACD past its burst.
+* Review row S19: a start of the half whose instruction burst is being
+  collected or written waits for the write, then takes effect or is refused
+  if the half is bad. A start that comes while one waits is refused.
+* The fixes of S3 and S9, made in metal in release 1.5, are in the RTL.
+* The interface gives stream reads 8 CK (5 ns) apart, DDR4's tCCD_L for the
+  stream window's one bank, with the room that other instructions between
+  two stream instructions need, instead of 2.5 ns. It closes the gaps of
+  resets, count 0, the program counter, LDW bytes, register bits, starts,
+  the first stream burst and reads closer than 4 CK.
+* The bench's throughput check holds 2.0 core cycles a burst, the
+  requirements' figure, instead of 2.1.
+
+What the host and the chip integration see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host that keeps the interface's stream spacing gets every burst and the
+documented sums in every order of instructions. A start sent right after an
+instruction write of the same half runs the new program. The outline, pins,
+pin order and constraints are release 1.5's; the layout, the LEF abstract's
+obstructions and the timing models are new.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run ``signoff-release16`` with ``signoff/icefall_ndp.toml``
+gave SIGNOFF PASS (28 passed) in both modes at SS, TT and FF, with the goals
+of the configuration. The release run on the same build,
+``signoff-r16-release``, gave SIGNOFF PASS with the release bars: 29 passed, its record check 16
+of 16 against ``runs/signoff.csv``. Every project check passed on
+``release16``, ``make check_faults`` failed each of its fault cases as
+expected, and ``make bench_variants`` passed at 24 and 32 lanes and both
+core clocks (``runs/release16.rst``).
+
+Figures of 1.6
+~~~~~~~~~~~~~~
+
+=======================================  ====================  ====================  ====================
+figure                                   limit or goal         release 1.5           release 1.6
+=======================================  ====================  ====================  ====================
+``core_clk`` period                      833 ps (goal)         833 ps                833 ps
+func setup, worst of SS, TT and FF       0 ps                  +50.8 ps at SS        +35.5 ps at SS
+func hold                                0 ps                  +8.3 ps at FF         +7.5 ps at FF
+shift hold at FF                         0 ps, 5 ps margin     +5.1 ps               +6.2 ps
+``res_valid`` at the port, SS and FF     0 ps                  +143.3, +129.6 ps     +87.0, +151.9 ps
+``core_clk`` insertion and skew, SS      350 ps, 80 ps         302.1 ps, 69.2 ps     313.4 ps, 72.2 ps
+``phy_clk`` insertion and skew, SS       150 ps, 80 ps         143.1 ps, 36.3 ps     143.8 ps, 36.8 ps
+lane clocks insertion and skew, SS       350 ps, 80 ps         93.7 ps, 17.6 ps      93.2 ps, 17.4 ps
+lane input hold from the pin             0 ps                  +17.5 ps at FF        +19.9 ps at FF
+Gray pointer datapath and bit skew       600 ps, 100 ps        252.1 ps, 64.7 ps     288.0 ps, 98.5 ps
+burst-to-result latency                  16 ns                 9.15 ns               9.15 ns
+MACO throughput at 32 lanes              2.0 cycles a burst    2.000                 2.000
+power on the workload, TT                110 mW (goal)         94.6 mW               94.9 mW
+placed cells                             80,000 (goal)         75,658                75,731
+spare cells used                         none                  8 gates               none
+hold cells                               5,500 (goal)          4,834                 5,190
+static IR drop, VDD and VSS              2% each               0.89%, 0.88%          0.88%, 0.88%
+SLVT share                               25%                   13.7%                 12.2%
+wire length                              none                  874,392 um            880,372 um
+coverage of the RTL                      90%                   99.5%, 99.0%          99.7%, 99.3%
+mutants caught                           85% and 70%           28 of 30, 19 of 20    28 of 30, 19 of 20
+=======================================  ====================  ====================  ====================
+
+What is open in 1.6
+~~~~~~~~~~~~~~~~~~~
+
+* The Gray bit skew of DRAM lane 3 (98.5 ps against 100 ps) has no bound by
+  construction yet (``runs/gray_skew.rst``).
+* The stream-burst rule is conservative where instructions wait for an open
+  burst, and the bench checks it at its tightest spacing.
+* A lane reset that cuts a burst on some lanes may count an unpaired marker,
+  as the interface states; no bench run has produced one.
+* The other items of the README's list of open items.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds the views of release 1.6 from ``release16``'s routed
+database in ``build/icefall_ndp/views``: GDS, database, LEF abstract, timing
+models at SS and FF (each in a session of its own), netlist, SPEF, the SDC
+of both modes and the pin order.
 
 Release 1.5
 -----------

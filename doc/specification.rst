@@ -125,8 +125,8 @@ slews even with the domain packed into its region. Its 2,175 sinks lie in
 the PHY region, 152 by 34 um. A BUFx24 root stands beside the mux at the
 pin and drives a trunk to eight BUFx16f spines, each at the centre of one
 eighth of the sinks taken west to east (272 each). The farthest spine is
-101 um from the root (Manhattan), and the trunk has 157 um of wire in all on
-the routed layout of release 1.6 (``scripts/phy_trunk.tcl``), so it is routed
+101 um from the root (Manhattan), and the trunk has 164 um of wire in all on
+the routed layout of release 1.6 (``make phy_trunk``), so it is routed
 on M6 and M7 at twice the width and spacing. Under
 each spine the tree builder makes leaf clusters of at most 24 sinks within
 20 um, about 12 BUFx12f leaves a spine. That is three buffer levels after
@@ -2148,37 +2148,36 @@ Every group holds one spare of each kind. On top of that:
   45 BUFx2 and 20 BUFx4, so that a fix of ECO 1's class fits even as a
   full copy of its cones.
 
-The counts of release 1.4 (layout run ``spare-final``, ``make
-check_spares``):
+The number of groups in a cluster follows from where its registers are
+placed, so it changes from one layout to the next. The counts of release 1.6
+(layout run ``release16``, ``make check_spares``):
 
 ==========  ======  =====  ====================================================
 cluster     groups  cells  on top of one of each kind a group
 ==========  ======  =====  ====================================================
-return      9       197    NOR2 6, AO22 4, AO21 2, AOI22 2, INV 2, HB1 10
-command     3       57
-sequencer   11      209
-mirrors     14      291    HB1 25
-store       13      247
-router      7       695    ECO 1's cones and repair buffers (562 cells)
+return      10      216    NOR2 6, AO22 4, AO21 2, AOI22 2, INV 2, HB1 10
+command     4       76
+sequencer   10      190
+mirrors     13      272    HB1 25
+store       12      228
+router      6       676    ECO 1's cones and repair buffers (562 cells)
 grid        12      228
-total       69      1,924  and 276 holders
+total       67      1,886  and 267 holders
 ==========  ======  =====  ====================================================
 
-By kind: 191 INVx1, 86 INVx2, 126 BUFx2, 95 BUFx4, 107 HB1, 69 HB4, 156
-NAND2, 176 NOR2, 80 AOI21, 83 OAI21, 71 AOI22, 77 OAI22, 120 AO21, 117 AO22,
-87 XOR2, 76 XNOR2, 69 SDFH, 69 TIEHI and 69 TIELO. The 176 delay cells cover
+By kind: 189 INVx1, 84 INVx2, 124 BUFx2, 93 BUFx4, 105 HB1, 67 HB4, 154
+NAND2, 174 NOR2, 78 AOI21, 81 OAI21, 69 AOI22, 75 OAI22, 118 AO21, 115 AO22,
+85 XOR2, 74 XNOR2, 67 SDFH, 67 TIEHI and 67 TIELO. The 172 delay cells cover
 release 1.3's routed hold repair (132) with room. The share of the design
-follows from the derivation and is not set in advance: 1,924 spares and 276
-holders are 2.91% of the 75,658 placed cells, 210.4 um2 or 1.70% of the cell
-area, and 3.9 uW or 0.11% of the leakage at the slow corner (``make
-table_spares``, ``doc/tables/spares.rst``).
+follows from the derivation and is not set in advance (``make table_spares``,
+``doc/tables/spares.rst``, which gives it for the released layout).
 
 The same table maps each patch onto the spares of the routed design: each
 patch cell, at the mean place of the registers it feeds, takes the nearest
-spare of its kind that the patch has not taken. S3's 8 new cells all map,
-12.7 um at the most; ECO 1's 153 new cells map within 44.3 um, and its
-whole cones, 497 cells, within 86.9 um (31.5 um on average). The next fix
-starts from S3's patch known to fit.
+spare of its kind that the patch has not taken. On release 1.6's layout
+S3's 8 new cells all map, 16.4 um at the most; ECO 1's 153 new cells map
+within 30.2 um, and its whole cones, 497 cells, within 105.3 um (29.1 um on
+average).
 
 
 

@@ -147,12 +147,11 @@ Release 1.6
 -----------
 
 The sequencer repairs of release 1.6 change the RTL's mutation sites, so the
-draw of 30 mutants differs from release 1.5's. On the RTL of commit 8b449b1
-the analysis catches 27 of 30 and 18 of 20 in control logic (CI's sign-off
-steps, ``scripts/ci_signoff.sh function``, on commit 859c8a1).
-Survivors 13 and 17 are those above, and 106 is the former 105 under its
-new number (the same ``any_present`` term of the host aligner). The two new
-survivors change a counter only while it is not used:
+draw of 30 mutants differs from release 1.5's. On the RTL of commit 859c8a1,
+whose store registers were still unpacked arrays, the analysis caught 27 of
+30 and 18 of 20 in control logic and could not try survivors for
+equivalence (the design held a memory cell that its prover cannot model).
+Two survivors changed a word counter only on its idle hold path:
 
 .. list-table::
    :header-rows: 1
@@ -164,18 +163,25 @@ survivors change a counter only while it is not used:
      - bit 2 of ``u_instruction_buffer.write_word`` forced to 1 on its hold
        path, the one taken while the writer is not writing
        (``rtl/instruction_buffer.sv`` line 77)
-     - survives, and no test can catch it. The counter addresses the macro
-       and selects the burst word only while ``writing`` is set, and the end
-       of every collected burst loads it with 0 before the write starts, so
-       the value it holds while idle never reaches a pin or a register.
+     - no test can catch it: the counter addresses the macro and selects the
+       burst word only while ``writing`` is set, and the end of every
+       collected burst loads it with 0 first. With the packed registers the
+       analysis sets it aside by rule and draws another.
    * - 100 (control)
      - bit 2 of ``u_config_registers.apply_word`` forced to 0 on its hold
        path, the one taken while no packet is being applied
        (``rtl/config_registers.sv`` line 68)
-     - survives, and no test can catch it. Every use of the applied word is
-       qualified by ``applying``, and the end of every collected packet loads
-       the counter with 0 before applying starts.
+     - proved equivalent by the analysis once the store registers were
+       packed: every use of the word is qualified by ``applying``.
+   * - 6 (all)
+     - ``event_ref_mismatch`` inverted at the enable of counter 14,
+       ``ref_mismatches`` (``rtl/status_counters.sv`` line 106), drawn on
+       commit 8312425
+     - survived the bench, which never read the counter where its value is
+       known; caught by the new section of run ``traffic_skew1``
+       (``ref_mismatches`` 0 after clean REFs, exactly 1 after a REF that
+       finds a WR and a RD without their bursts)
 
-The sign-off tool could not try these for equivalence (the design holds a
-memory cell that its prover cannot model), so both rest on the reading
+On commit 34a2567 the whole sign-off run ``signoff-release16`` caught 28 of
+30 and 19 of 20. Survivors 13, 17 and 106 (the former 105) keep the reasons
 above.

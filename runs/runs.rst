@@ -74,6 +74,10 @@ release15              metal ECO    +50.6 (f)   0         +5.6 (s)  0          0
 signoff-r14-rebuilt    sign-off     +50.8       0         +5.4 (s)  0          0      1.4 rebuilt, SIGNOFF PASS   `release15`_
 signoff-release15      sign-off     +50.8       0         +5.1 (s)  0          0      1.5, SIGNOFF PASS, 87c82fe  `release15`_
 signoff-r15-release    release      +50.8       0         +5.1 (s)  0          0      SIGNOFF PASS, 30 passed     `release15`_
+trial-release16        sign-off     +25.2       0         +5.7 (s)  0          0      FAIL: lock, rtl, record     `release16`_
+release16              routed+ECO   +35.5       0         +6.2 (s)  0          0      75,731 cells, 5,190 hold    `release16`_
+signoff-release16      sign-off     +35.5       0         +6.2 (s)  0          0      1.6, SIGNOFF PASS, 34a2567  `release16`_
+signoff-r16-release    release      +35.5       0         +6.2 (s)  0          0      SIGNOFF PASS, 29 passed     `release16`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 From baseline-833 on, WNS is ``core_clk``'s at 833 ps, and the routed rows
@@ -106,3 +110,4 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _spares_final: spares_final.rst
 .. _gray_skew: gray_skew.rst
 .. _release15: release15.rst
+.. _release16: release16.rst

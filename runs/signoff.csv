@@ -1,18 +1,18 @@
 name,figure,value
 icefall_ndp,bench_burst_cycles,2
-icefall_ndp,cell_area_um2,12395
+icefall_ndp,cell_area_um2,12779.3
 icefall_ndp,core_area_um2,64319.1
 icefall_ndp,die_area_um2,66560
-icefall_ndp,excepted_endpoints,8288
+icefall_ndp,excepted_endpoints,8286
 icefall_ndp,exceptions,22
-icefall_ndp,hold_slack_ns,0.005369
+icefall_ndp,hold_slack_ns,0.006211
 icefall_ndp,max_delays_ns,12.433
 icefall_ndp,period_ns,0.833
-icefall_ndp,power_mw,94.5709
-icefall_ndp,setup_slack_ns,0.050767
-icefall_ndp,synth_cells,58816
-icefall_ndp,timed_endpoints,78823
-icefall_ndp,wire_length_um,874248
+icefall_ndp,power_mw,94.8697
+icefall_ndp,setup_slack_ns,0.035466
+icefall_ndp,synth_cells,59956
+icefall_ndp,timed_endpoints,82976
+icefall_ndp,wire_length_um,880372
 icefall_ndp_r15,bench_burst_cycles,2
 icefall_ndp_r15,cell_area_um2,12395
 icefall_ndp_r15,core_area_um2,64319.1
