@@ -22,6 +22,10 @@ SIMULATE = poppy sim
 SIMULATE_LANES24 = $(SIMULATE) --top icefall_ndp_tb -DBENCH_LANES=24
 SIMULATE_LANES32 = $(SIMULATE) --top icefall_ndp_tb -DBENCH_LANES=32
 
+# Simulator, for the F probe of the sequencer and the MAC array alone
+SIMULATE_F_BOUND24 = $(SIMULATE) --top f_bound -DBENCH_LANES=24
+SIMULATE_F_BOUND32 = $(SIMULATE) --top f_bound -DBENCH_LANES=32
+
 # Changed registers of a functional ECO: work folder, released netlist,
 # patched netlist, output folder (THREADS, BUDGET_S, CLOCKS, LIB_FILES)
 ECO_POINTS = tools/eqcheck/eco_points.sh
