@@ -60,7 +60,7 @@ export LIB_FILES_FAST
 export SDC_SHIFT = $(SDC_shift)
 
 .PHONY: all synth floorplan place report picture equivalence ci clean FORCE cts route gds layout_picture views signoff pin_order \
-    spare_picture bench_variants
+    spare_picture bench_variants f_bound
 all: place
 
 # Stamp of a stage: hashes of the files in $(1) and the words in $(2). The
@@ -300,10 +300,29 @@ bench_variants:
 	        && echo "LANES=$$lanes $$run at $$period ns: pass" || { echo "LANES=$$lanes $$run at $$period ns: FAIL, see $$log"; status=1; }; \
 	    done; done; exit $$status
 
+# F probe of the specification's derivation (e) "Throughput": the sequencer
+# and the MAC array alone run random programs that end in a MACO, and the
+# largest F after an LDW, a MACD and a MACO is held to the specification's
+# bounds at 24 and 32 lanes, with the examples it gives at 24 lanes. The
+# fault case sets the bound after a MACD at 24 lanes to 3, where it must fail.
+F_BOUND = $(BUILD)/f_bound
+F_BOUND_FILES = tb/models/cells.v rtl/clock_gate.sv rtl/sequencer.sv rtl/mac_array.sv tb/probes/f_bound.sv
+F_BOUND_TRIALS ?= 20000
+f_bound:
+	@mkdir -p $(F_BOUND)
+	@status=0; for lanes in 24 32; do log=$(F_BOUND)/lanes$$lanes.log; \
+	    simulate="$(SIMULATE_F_BOUND24)"; test $$lanes = 32 && simulate="$(SIMULATE_F_BOUND32)"; \
+	    $$simulate $(F_BOUND_FILES) +trials=$(F_BOUND_TRIALS) +seed=1 > $$log 2>&1 && grep -q '^PROBE PASS' $$log \
+	        && echo "F probe at $$lanes lanes: pass" || { echo "F probe at $$lanes lanes: FAIL, see $$log"; status=1; }; \
+	    grep -E '^(after|example|FAIL)' $$log | cut -c1-150; done; exit $$status
+	scripts/expect_failure.sh $(F_BOUND)/lanes24_bound3.log '^after MACD MACO\([2-5]\): largest F 4, bound 3, ABOVE' \
+	    $(SIMULATE_F_BOUND24) $(F_BOUND_FILES) +trials=$(F_BOUND_TRIALS) +seed=1 +bound_macd=3
+
 # Landing check: the flow through placement with its checks, then equivalence
 ci:
 	scripts/ci_signoff.sh function
 	$(MAKE) bench_variants
+	$(MAKE) f_bound
 	$(MAKE) place equivalence
 	@cat $(PLACE)/summary_func.txt
 	scripts/ci_signoff.sh early $(PLACE)/placed.def
