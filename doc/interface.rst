@@ -414,7 +414,8 @@ other                treated as NOP
 Fields: ``[63:60]`` opcode, ``[59:44]`` count, ``[41:32]`` wbase,
 ``[31:24]`` obase, ``[21:16]`` vector, ``[7:0]`` target. A count of 0 retires
 in its issue cycle (``last_cycles`` 1, ``last_bursts`` 0). An LDW of count 0
-first waits for a stream burst that is still open. LOOP uses one counter, so
+first waits for a stream burst that is still open, and ``last_cycles`` then
+counts the wait (2 or 3). LOOP uses one counter, so
 loops do not nest: LOOP with ``count`` c runs the body c + 1 times, and the
 counter is loaded when the LOOP is reached with the counter at zero.
 
@@ -512,7 +513,8 @@ reset intervenes.
 them, and the engine then answers by these rules:
 
 * A result or status read whose first CK is still taken by the burst of an
-  earlier read that was started, answered or late, is not answered.
+  earlier read that was answered is not answered. Where the CK is taken only
+  by reads that were not answered, the later read may be answered or not.
 * The entry of a result read that was not answered is dropped one
   ``phy_clk`` cycle after its launch edge, so a result read whose launch edge
   is that next edge may be answered or not.

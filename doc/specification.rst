@@ -1745,8 +1745,10 @@ limit                                  2.0, F = 0
 =====================================  ===========================
 
 F counts the cycles in which no row is read, because a host operand write
-takes the bank, a stream burst is still open or an LDW's last weight row is
-being written in the bank of the MACO's first. Consecutive weight rows lie in
+takes the bank, a stream burst is still open, an LDW's last weight row is
+being written in the bank of the MACO's first or, at fewer than 32 lanes, the
+MAC's word queue has no room while the MAC still steps the words of the
+instructions before (see below). Consecutive weight rows lie in
 consecutive banks, so the MACO's own weight reads never meet. A MACO that
 follows an LDW or a MACD issues in the cycle after the first word of that
 instruction's last burst. The second word comes one or two cycles after the
@@ -1766,7 +1768,39 @@ was larger (72,943 cells against 67,156), its latency was about 1 ns longer
 at 1.0 GHz and a burst took three cycles (see the run record "Sizing: the MAC
 lane count"). The RTL keeps the parameter, and the testbench runs the
 sequencer's sections at 24 lanes too. There a MACO of n bursts gives
-``last_cycles`` 3n - 2 + F for n of 2 or more, and 2 for one burst.
+``last_cycles`` 3n - 2 + F for n of 2 or more, and 2 + F for one burst. The
+MAC steps a burst in three cycles, the first when the burst's first word
+reaches it and the next once the second word is there too, and its word queue
+lets a MACO read up to two words ahead of the steps. From an empty queue a
+MACO reads in each of its first five cycles and then in two cycles of three,
+and its last read comes in the cycle before the MAC starts its last burst. A
+MACO whose steps start later than from an empty queue ends that much later:
+
+* After an LDW the queue holds no word that reads weights (an LDW's own words
+  do not enter the MAC, and it takes its first burst only when no such word is
+  left), and the MAC reads weights at least a cycle after a row is written, so
+  only the open burst counts and F is at most 2.
+* After a MACO the MAC still steps that MACO's last burst in the new MACO's
+  first three cycles, the first of which a MACO from an empty queue spends
+  reading anyway, so F is at most 2.
+* After a MACD the MAC steps the MACD's last burst up to two cycles after its
+  second word, which comes one or two cycles after the first, so the MACO's
+  steps start up to three cycles late and F is at most 3. Where that burst is
+  the MACD's only one and arrives in the MACD's first cycle, with nothing but
+  STOREs between the MACD and a MACO before it, the MAC is still stepping that
+  MACO's last burst, the MACD's steps end one cycle later and F reaches 4.
+* A STORE between adds one token step to the MAC and one cycle to the
+  sequencer, so it changes none of these bounds. A MACO of one burst gets one
+  cycle less than these bounds after a MACO or a MACD.
+
+For example, MACO(3), MACO(2) gives 6 for the second MACO, MACO(2), STORE,
+MACO(3) gives 9, MACO(1), MACO(2) gives 5, MACD(2), MACO(3) gives 10 when the
+last burst's second word comes two cycles after its first, and MACD(1),
+MACO(2), MACD(1), MACO(2) gives 8 for the last MACO, four cycles a burst.
+``make f_bound`` runs the sequencer and the MAC array alone on 20,000 random
+programs at each lane count, holds the largest F after an LDW, a MACD and a
+MACO to these bounds and to the 32-lane ones above, and checks these
+examples.
 
 (f) When a configuration change takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -78,6 +78,8 @@ trial-release16        sign-off     +25.2       0         +5.7 (s)  0          0
 release16              routed+ECO   +35.5       0         +6.2 (s)  0          0      75,731 cells, 5,190 hold    `release16`_
 signoff-release16      sign-off     +35.5       0         +6.2 (s)  0          0      1.6, SIGNOFF PASS, 34a2567  `release16`_
 signoff-r16-release    release      +35.5       0         +6.2 (s)  0          0      SIGNOFF PASS, 29 passed     `release16`_
+f-bench-probe          bench        n/a         n/a       n/a       n/a        n/a    24 lanes: F = 4 after MACD  `f_bound`_
+f-bound                probe        n/a         n/a       n/a       n/a        n/a    F 2/4/2 (24), 3/2/0 (32)    `f_bound`_
 =====================  ===========  ==========  ========  ========  =========  =====  ==========================  ====================
 
 From baseline-833 on, WNS is ``core_clk``'s at 833 ps, and the routed rows
@@ -111,3 +113,4 @@ signoff-first's, which is at SS; its func hold was +9.4 ps at FF. Its DRC count 
 .. _gray_skew: gray_skew.rst
 .. _release15: release15.rst
 .. _release16: release16.rst
+.. _f_bound: f_bound.rst
