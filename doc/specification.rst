@@ -1773,7 +1773,8 @@ MAC steps a burst in three cycles, the first when the burst's first word
 reaches it and the next once the second word is there too, and its word queue
 lets a MACO read up to two words ahead of the steps. From an empty queue a
 MACO reads in each of its first five cycles and then in two cycles of three,
-and its last read comes in the cycle before the MAC starts its last burst. A
+and for n of 2 or more its last read comes in the cycle before the MAC starts
+its last burst. A
 MACO whose steps start later than from an empty queue ends that much later:
 
 * After an LDW the queue holds no word that reads weights (an LDW's own words
