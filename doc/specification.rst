@@ -1797,7 +1797,8 @@ MACO whose steps start later than from an empty queue ends that much later:
 For example, MACO(3), MACO(2) gives 6 for the second MACO, MACO(2), STORE,
 MACO(3) gives 9, MACO(1), MACO(2) gives 5, MACD(2), MACO(3) gives 10 when the
 last burst's second word comes two cycles after its first, and MACD(1),
-MACO(2), MACD(1), MACO(2) gives 8 for the last MACO, four cycles a burst.
+MACO(2), MACD(1), MACO(2) gives 8 for the last MACO, four cycles a burst,
+when the second MACD's burst arrives in that MACD's first cycle.
 ``make f_bound`` runs the sequencer and the MAC array alone on 20,000 random
 programs at each lane count, holds the largest F after an LDW, a MACD and a
 MACO to these bounds and to the 32-lane ones above, and checks these

@@ -80,3 +80,19 @@ F counts on top, and only at the 5-cycle burst spacing of a 1.0 ns core
 clock (8 CK); at 833 ps 8 CK is 6 cycles, which the probe does not run. The bench's
 ``maco_cycles`` estimate at 24 lanes still leaves F out; the stream rules
 section takes the larger of it and a measured lead-in, so its spacings hold.
+
+The condition of the F = 4 example
+----------------------------------
+
+The specification's example MACD(1), MACO(2), MACD(1), MACO(2) giving 8 was
+first written without its condition, which the bullet above it gives: the
+second MACD's burst arrives in that MACD's first cycle. The example and the
+README's 24-lane item now state it. In ``f-bench-probe`` the F = 4 cases came
+with the second stream read 12 and 13 CK (k = n = 2) and 21 and 22 CK
+(k = n = 4) after the first. The interface's stream-burst rule asks these
+programs for 8 CK, the first MACO's ``last_cycles`` (at least 4 and 10 core
+cycles, 6.4 and 16 CK at 1.0 ns) and one slot of 8 CK, so at least 23 and 32
+CK: both F = 4 reads were closer than the rule. Later reads in the sweep gave
+6 or 7 and 12 or 13. The fixed examples of ``make f_bound`` give the burst
+with the host's delay 0, so they too run closer than the rule. No run was made
+for this change; the bounds are unchanged.
